@@ -1,0 +1,829 @@
+gftt corner selector
+====================
+
+The ``gftt`` block selects good features to track in the frames of four
+1280 x 800 tracking cameras. It takes one 8-bit pixel a cycle in raster order,
+forms central-difference gradients, sums their products over a square window
+and takes the smaller eigenvalue of the structure tensor as the score of each
+pixel. Strict 3 x 3 maxima of the score above a threshold become candidates,
+and each 64 x 64-pixel cell keeps its best six. The kept candidates are linked
+into 256 lists by a logarithmic score code. After the frame, the lists are
+walked from the highest code down against an occupancy grid that already holds
+the tracker's current features. A candidate in a free grid square is sent out
+and the disc of the minimum distance around it is marked. The walk stops at the
+feature budget.
+
+The method follows the paper "Real-Time 2D Feature Detection on a
+Reconfigurable Computer" (section 2 for the gradients and the structure tensor,
+section 4.2 for the line-delay windowing). The paper's test without a square
+root (section 2.1) is not used, because the walk sorts by the eigenvalue
+itself.
+
+The block runs one frame at a time at 850 MHz (``clk_core``, 1,176 ps). Its
+configuration sits in an 8-bit register ring on ``clk_ring`` (5 ns), which is
+asynchronous to the core. It is one flat level on the approved ASAP7 cell list
+with 13 SRAM macros. The window size is the parameter ``WINDOW`` (3, 5 or 7,
+planned at 5). Ports, transfers, registers and the outcome of colliding
+requests are specified in ``doc/interface.rst``.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - unit
+     - function
+     - memories
+   * - ``pixel_input``
+     - port register, frame start, row and column count, tag checks
+     -
+   * - ``line_buffer``
+     - ring of stored pixel rows, gradients ``Ix`` and ``Iy`` for every
+       window row of one column each cycle
+     - three 256 x 128
+   * - ``tensor_unit``
+     - gradient products and window sums ``a``, ``b``, ``c``
+     -
+   * - ``score_unit``
+     - ``d``, integer square root, smaller eigenvalue, score and code
+     -
+   * - ``suppress_unit``
+     - border, threshold and strict 3 x 3 maxima
+     - three 256 x 64
+   * - ``cell_heap``
+     - best six candidates of each cell, band flush in raster order
+     - one 64 x 256
+   * - ``accept_unit``
+     - candidate lists, occupancy grid, tracked features, walk, disc marking,
+       output words
+     - 2048 x 39, 256 x 32, four 256 x 64
+   * - ``ring_node``, ``config_regs``, ``config_cdc``
+     - register ring node, configuration registers, transfer into the core
+       and status back to the ring
+     -
+
+Each unit passes one entry a cycle at most and has no back-pressure except the
+candidate stream into ``accept_unit``. Every entry carries the position of the
+input pixel whose arrival produced it, and the unit after it finds the real
+position by a fixed offset. The frame's last pixel marks the last entry of
+every stream, so the back end knows when the frame has drained.
+
+Function
+--------
+
+Every value below is an exact integer. The reference model
+(``model/gftt_model.py``) computes the same values bit for bit.
+
+Frame
+~~~~~
+
+A frame is ``W`` columns by ``H`` rows. The pixel ``I(x, y)`` sits in column
+``x`` (0 to ``W - 1``) and row ``y`` (0 to ``H - 1``), and pixels arrive row by
+row, left to right. The half width is ``h = WINDOW / 2`` (rounded down) and the
+border is ``B = h + 2``.
+
+Gradients
+~~~~~~~~~
+
+For ``1 <= x <= W - 2`` and ``1 <= y <= H - 2``::
+
+   Ix(x, y) = I(x + 1, y) - I(x - 1, y)
+   Iy(x, y) = I(x, y + 1) - I(x, y - 1)
+
+Both are 9-bit signed values. The paper's factor of one half is left out.
+
+Structure tensor
+~~~~~~~~~~~~~~~~
+
+For every window centre with ``h + 1 <= x <= W - 2 - h`` and
+``h + 1 <= y <= H - 2 - h``, the sums run over ``dx`` and ``dy`` from ``-h`` to
+``h``::
+
+   a = sum Ix(x + dx, y + dy)^2
+   b = sum Ix(x + dx, y + dy) * Iy(x + dx, y + dy)
+   c = sum Iy(x + dx, y + dy)^2
+
+Score
+~~~~~
+
+At the same centres::
+
+   d      = (a - c)^2 + 4 * b^2
+   r      = floor(sqrt(d))
+   lambda = (a + c - r) >> 1
+   score  = lambda >> S
+
+``r`` is exact (the integer square root). ``lambda`` is never negative because
+``r <= a + c``. The shift ``S`` is the least one for which the largest
+``lambda`` (``WINDOW^2 * 255^2``) fits 16 bits, so the score never saturates.
+The score is not defined outside these centres, and no candidate ever reads it
+there.
+
+.. list-table:: Operand widths
+   :header-rows: 1
+
+   * - ``WINDOW``
+     - ``a``, ``c``
+     - ``b``
+     - ``d``
+     - ``r``
+     - ``lambda``
+     - root stages (two bits each)
+     - ``S``
+   * - 3
+     - 20 bits
+     - 21 bits signed
+     - 41 bits
+     - 21 bits
+     - 20 bits
+     - 11
+     - 4
+   * - 5
+     - 21 bits
+     - 22 bits signed
+     - 44 bits
+     - 22 bits
+     - 21 bits
+     - 11
+     - 5
+   * - 7
+     - 22 bits
+     - 23 bits signed
+     - 46 bits
+     - 23 bits
+     - 22 bits
+     - 12
+     - 6
+
+The width of ``d`` follows from ``d = (a + c)^2 - 4 (a c - b^2)`` with
+``b^2 <= a c``, so ``d <= (a + c)^2``.
+
+Score code
+~~~~~~~~~~
+
+The code of a score ``s`` (1 to 65,535) is 8 bits, ``{p[3:0], m[3:0]}``. ``p``
+is the position of the leading one (0 to 15), and ``m`` is the four bits below
+it, filled with zeros when ``p < 4``. Written out, ``m`` is bits 14 to 11 of
+``s << (15 - p)``. The code never decreases as the score grows. For example,
+scores 32 and 33 both have code ``0x50``, 34 has ``0x51`` and 65,535 has
+``0xFF``.
+
+Candidates
+~~~~~~~~~~
+
+A position is a candidate when all of the following hold:
+
+* ``B <= x <= W - 1 - B`` and ``B <= y <= H - 1 - B``
+* its score is greater than the 16-bit threshold
+* its score is greater than the score of each of its eight neighbours
+
+Equal neighbours suppress each other, so a flat top gives no candidate. Every
+neighbour of a position inside the border lies in the scored region. Two
+candidates in one row are at least two columns apart.
+
+Cell selection
+~~~~~~~~~~~~~~
+
+Cells are 64 x 64 pixels, so the cell column is ``x >> 6`` and the band is
+``y >> 6``. Candidates are ranked by score, higher first, and among equal
+scores by raster order, earlier first. Each cell keeps the best six under this
+order. Candidates arrive in raster order, so each new one ranks below every
+held one of equal score. A new candidate enters a cell that holds fewer than
+six. A cell that holds six takes it only if its score is greater than the
+smallest held score, and it then replaces the held entry with the smallest
+score, the latest in raster order among several with that score.
+
+Candidate lists
+~~~~~~~~~~~~~~~
+
+Kept candidates are appended to list ``code`` in raster order (by row, then by
+column). The cells of a band are flushed together after the band's last row,
+merged row by row with the leftmost cell first, so every list stays in raster
+order across cells and bands.
+
+Occupancy grid and disc
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has one bit for each 4 x 4-pixel square. The square of ``(x, y)`` is
+``(x >> 2, y >> 2)``, and the grid is ``GW = ceil(W / 4)`` squares wide and
+``GH = ceil(H / 4)`` squares tall. The disc radius in squares is
+``R = D >> 2``, where ``D`` is the minimum distance in pixels (8 bits). The
+disc around square ``(sx, sy)`` is every square ``(sx + i, sy + j)`` with
+``i^2 + j^2 <= R^2`` that lies inside the grid. In row ``sy + j`` it covers
+``sx - w`` to ``sx + w`` with ``w = floor(sqrt(R^2 - j^2))``. ``R = 0`` marks
+the square alone, ``R = 1`` marks 5 squares, ``R = 2`` marks 13 and ``R = 3``
+marks 29.
+
+Tracked features
+~~~~~~~~~~~~~~~~
+
+Each word ``{y[15:0], x[15:0]}`` of the frame's tracked set with ``x < W`` and
+``y < H`` marks the disc around ``(x >> 2, y >> 2)`` before the walk. A word
+outside the frame marks nothing, so an empty set is sent as one word outside
+the frame.
+
+Walk
+~~~~
+
+The lists are visited from code 255 down to 0, and each list from its head.
+A candidate whose square is marked is dropped. Any other candidate is
+accepted, sent out, and its disc is marked. The walk stops when the number
+accepted reaches the budget (11 bits, where 0 means none) or when the lists
+are exhausted. Note that candidates with one code are taken in raster order,
+not by score.
+
+Output words
+~~~~~~~~~~~~
+
+Each accepted feature gives one 48-bit word, in walk order::
+
+   {frame[15:0], last, camera[1:0], code[7:0], y[9:0], x[10:0]}
+
+``frame`` counts the frames of that camera started since the core reset, before
+this one, modulo 2^16, so the first frame of each camera is 0. ``camera`` is the
+frame's ``pix_cam``. The last word of a frame has ``last = 1``. A frame with no
+accepted feature sends exactly one word ``{frame, 1, camera, 8'd0, 10'd0,
+11'd0}``. Position (0, 0) lies in every border, so this word never stands for a
+feature. The output holds each word back until it knows whether the next
+decision ends the frame.
+
+Memories
+--------
+
+All memories are single-port wrappers (``sram_*`` in ``rtl/``). A read gives its
+word in the cycle after the read edge. The word is unknown after a write or an
+idle cycle, and there is no write mask, so every partial update is a
+read-modify-write.
+
+Pixel lines
+~~~~~~~~~~~
+
+Three ``sram_256x128`` (``g_line_ram[0..2].u_ram``) hold a ring of
+``WINDOW + 1`` row slots, because the gradients of the window rows need
+``WINDOW + 2`` pixel rows and one of them is the row arriving. Row ``y`` sits in
+slot ``y mod (WINDOW + 1)``. Slot ``s`` is in RAM ``s mod 3`` from address
+``(s div 3) * ceil(W / 16)``. A word holds 16 pixels, the pixel of column ``x``
+in word ``x >> 4`` at bits ``8k + 7`` to ``8k`` with ``k = x mod 16``. The
+arriving row overwrites the slot of row ``y - WINDOW - 1``, and each word of
+that slot is read before the 16 new pixels of the same word are written back.
+
+Score lines
+~~~~~~~~~~~
+
+Three ``sram_256x64`` (``g_score_ram[0..2].u_ram``) hold two score rows, row
+``y`` in slot ``q = y mod 2``. A word holds four scores, the score of column
+``x`` at bits ``16k + 15`` to ``16k`` with ``k = x mod 4``. Word ``n = x >> 2``
+of slot ``q`` is in RAM ``q`` at address ``n`` for ``n < 256``, and in RAM 2 at
+address ``64q + (n - 256)`` for ``n >= 256``. The score lines hold scores only,
+and the code is formed again from the stored score.
+
+Cell heaps
+~~~~~~~~~~
+
+One ``sram_64x256`` (``u_heap_ram``) holds one word for each cell of two bands,
+at address ``32 * (band mod 2) + (x >> 6)``. One band is built while the one
+before it is flushed.
+
+.. list-table:: Heap word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``36e + 35`` to ``36e`` (entry ``e`` = 0 to 5)
+     - ``{score[15:0], code[7:0], y[5:0], x[5:0]}``, position within the cell
+   * - 218 to 216
+     - number of valid entries (0 to 6)
+   * - 233 to 219
+     - score order of the valid entries, bit ``219 + p`` set when entry ``i``
+       scores below entry ``j``, with the pairs ``i < j`` numbered ``p`` = 0
+       to 14 in the order (0, 1), (0, 2) ... (0, 5), (1, 2) ... (4, 5)
+   * - 255 to 234
+     - unused, written 0
+
+Valid entries are kept in raster order. Until a cell's word has been written
+in the current band, it counts as empty, whatever the RAM holds. In a frame one cell wide the
+next cell is the current one, so its heap stays in registers and is not
+fetched.
+
+Candidate store
+~~~~~~~~~~~~~~~
+
+One ``sram_2048x39`` (``u_list_ram``) holds the kept candidates at their append
+index, which starts at 0 with each frame. One ``sram_256x32`` (``u_ends_ram``)
+holds the head and tail of each list at the address of its code. A register of
+256 non-empty flags is cleared at frame start, and a head and tail word counts
+only while its flag is set.
+
+.. list-table:: Candidate word and head and tail word
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - candidate
+     - 38 to 32
+     - unused, written 0
+   * - candidate
+     - 31 to 21
+     - ``next``, index of the next candidate of the list
+   * - candidate
+     - 20 to 11
+     - ``y``
+   * - candidate
+     - 10 to 0
+     - ``x``
+   * - head and tail
+     - 31 to 22
+     - unused, written 0
+   * - head and tail
+     - 21 to 11
+     - ``tail``, index of the last candidate
+   * - head and tail
+     - 10 to 0
+     - ``head``, index of the first candidate
+
+``next`` is valid only in a word that is not its list's tail. Appending to a
+non-empty list rewrites the old tail word with the new ``next``, and the walk
+ends a list at its tail index.
+
+Occupancy grid
+~~~~~~~~~~~~~~
+
+Four ``sram_256x64`` (``g_grid_ram[0..3].u_ram``) hold 64 squares a word. Square
+``(sx, sy)`` is in RAM ``sy mod 4`` at address
+``(sy >> 2) * ceil(W / 256) + (sx >> 6)``, bit ``sx mod 64``. A disc is marked
+four grid rows at a time, one row in each RAM. After each frame the first
+``ceil(H / 16) * ceil(W / 256)`` words of each RAM are cleared, which covers
+every word the frame can have marked. After a core reset all 256 words of each
+RAM are cleared.
+
+Frame sizes
+~~~~~~~~~~~
+
+A size is legal when ``32 <= W <= 1280`` and ``16 <= H <= 800``, for every
+``WINDOW``. The upper limits are the camera size. The score lines hold exactly
+1,280 columns, and every other memory holds more.
+The lower limits leave a candidate region at every ``WINDOW`` (at ``WINDOW`` 7
+it spans columns 5 to ``W - 6`` and rows 5 to ``H - 6``). A commit with any
+other size is refused.
+
+.. list-table:: Memory use at 1280 x 800
+   :header-rows: 1
+
+   * - memory
+     - words used
+     - capacity
+     - size that fills it
+   * - pixel lines, ``WINDOW`` 3 or 5
+     - 2 slots x 80 in the fullest RAM
+     - 256
+     - ``W`` = 2,048
+   * - pixel lines, ``WINDOW`` 7
+     - 3 slots x 80 = 240 in RAM 0
+     - 256
+     - ``W`` = 1,360
+   * - score lines
+     - 256 in RAMs 0 and 1, 2 x 64 in RAM 2
+     - 256
+     - ``W`` = 1,280
+   * - cell heaps
+     - 2 bands x 20 cells
+     - 2 x 32
+     - ``W`` = 2,048
+   * - candidate lists
+     - 6 x 20 x 13 = 1,560
+     - 2,048
+     - 341 cells
+   * - grid
+     - 50 x 5 = 250 in each RAM
+     - 256
+     - ``H`` = 816 at ``W`` = 1,280
+
+Frame sequencing
+----------------
+
+A pixel with ``pix_sof`` starts a frame. At that transfer the block loads the
+applied configuration (threshold, distance, budget, ``W``, ``H``) from the
+core's loaded copy, takes the frame's camera from ``pix_cam`` and counts
+pixels from (0, 0). The configuration and camera stay fixed until the frame's
+walk has ended, so later commits never change a frame in progress.
+``pix_ready`` is high while the block waits for a frame or is inside one, and
+it takes one pixel a cycle.
+
+The tracked set of the frame is taken from the cycle after the ``pix_sof``
+transfer. A set is the words up to and including one with ``trk_last``, and its
+camera is the ``trk_cam`` of its first word. A set of the frame's camera is
+marked into the grid while the frame streams in and completes the frame's set.
+``trk_ready`` drops while a disc is marked and stays low from the end of the
+frame's set until the next frame starts.
+
+The frame ends at its last pixel, which is the pixel with ``pix_eof`` or the
+counted pixel ``(W - 1, H - 1)``, whichever comes first. From that pixel a
+frame barrier holds ``pix_ready`` low while the pipeline drains, the last band
+is flushed, the walk runs and the grid is cleared. The walk starts when the
+last band is listed and the frame's tracked set is complete and marked. The
+barrier ends when the frame's last output word has been taken at the feature
+port and the grid is clear. Frames never overlap in the back end, because the
+grid, the non-empty flags and the lists exist once. The tracker must therefore
+send one tracked set for every frame, and an empty set is one word outside the
+frame.
+
+Rules from the second review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - rule
+     - reason
+   * - The pixel port has ``pix_sof`` on the first pixel of a frame, and
+       after a core reset every pixel up to the next ``pix_sof`` is discarded.
+     - The block realigns with the source after a core reset in mid-frame.
+   * - A tracked set is taken only from the frame's first pixel to its
+       ``trk_last``, and a set of another camera is taken whole and dropped.
+     - A set can be checked against the frame's camera, and a wrong set
+       cannot stall the port.
+   * - Each commit goes to a committed set with a pending flag, and only the
+       transfer copy is frozen during a handshake.
+     - A commit during an open handshake is never lost.
+   * - Status clears travel as four-phase level requests.
+     - A reset of either domain cannot produce a clear that was never
+       written.
+   * - In a frame one cell wide the heap keeps its registers.
+     - A fetch of the same cell would return the word without the entries
+       still held in registers.
+   * - All ``clk_ring`` flops sit at one end of one scan chain, with one
+       crossing to ``clk_core`` flops, and that hop gets hold margin.
+     - Chains stay balanced, and only one shift path sees the skew between
+       the two clock pins.
+
+Configuration and status
+------------------------
+
+The ring node, the byte registers and the commit logic run on ``clk_ring``. The
+register map and the packet format are in ``doc/interface.rst``.
+
+A write to COMMIT checks the size in the byte registers. A legal size copies
+the byte registers into the committed set and sets ``pending``. An illegal
+size leaves the committed set unchanged and sets ``refused_size``.
+
+The committed set moves into the core by a four-phase handshake on levels. Each
+level crosses through a two-flop ``synchronizer``.
+
+#. The ring starts a transfer when ``request = 0``, its synchronized
+   ``acknowledge = 0``, and ``pending`` or the synchronized core ``need`` is
+   high. It copies the committed set into the transfer copy, clears
+   ``pending`` (unless a commit falls in the same cycle) and raises
+   ``request``.
+#. The core, on synchronized ``request = 1`` with ``acknowledge = 0``, copies
+   the transfer copy into its loaded copy, clears ``need`` and raises
+   ``acknowledge``.
+#. The ring drops ``request`` on synchronized ``acknowledge = 1``.
+#. The core drops ``acknowledge`` on synchronized ``request = 0``.
+
+The transfer copy changes only while both levels are low. The loaded copy is
+56 bits, ``{threshold[15:0], distance[7:0], budget[10:0], width[10:0],
+height[9:0]}``, and it is applied at the next frame start only. A copy loaded in
+the same cycle as a ``pix_sof`` transfer applies from the frame after. While
+``need`` is high, ``pix_ready`` is low.
+
+``framing_error`` and ``camera_mismatch`` are sticky in the core and reach the
+ring as levels through a ``synchronizer``. A STATUS write with bit ``k`` set
+(``k`` = 0 or 1) raises ``clear_req[k]``, which the core sees through a
+``synchronizer``. On synchronized ``clear_req[k] = 1`` with ``clear_ack[k] = 0``
+the core clears the flag and raises ``clear_ack[k]``, and a set in the same
+cycle wins. The ring drops ``clear_req[k]`` on synchronized
+``clear_ack[k] = 1``, and the core drops ``clear_ack[k]`` on synchronized
+``clear_req[k] = 0``. A clearing write that finds ``clear_req[k]`` or its
+synchronized acknowledge high is held in a pending bit and starts a new request
+when both are low. ``refused_size`` lives in the ring and is cleared at once by
+bit 2.
+
+Resets
+------
+
+Each reset pin is held low for at least four cycles of its clock. It drives a
+``reset_sync`` in its own domain, and every flop that needs a reset takes the
+synchronized level synchronously. While a domain is in reset, and until its
+logic can take data, its input ports are not ready and its outputs are not
+valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - case
+     - outcome
+   * - core reset alone
+     - The frame in progress and its walk are abandoned, and a frame cut in
+       the middle never sends its last word. Frame counters, the core status
+       flags, ``acknowledge`` and ``clear_ack`` return to 0, ``need`` rises
+       and the loaded copy takes the reset values. The four grid RAMs are
+       cleared (256 cycles). ``pix_ready`` rises when the clear is done and a
+       copy is loaded. Every pixel up to the next ``pix_sof`` is taken and
+       discarded. The ring keeps running. An open transfer is completed after
+       the reset with the frozen copy, and otherwise the raised ``need`` makes
+       the ring send its committed set, so the core always gets one intact
+       copy. An open clear request completes after the reset.
+   * - ring reset alone
+     - The node discards bytes until one with ``first`` set, so a packet cut
+       by the reset is dropped. The byte registers and the committed set take
+       the reset values, and ``pending``, ``request``, ``refused_size``, the
+       clear requests and their pending bits return to 0. The core keeps
+       running with its loaded copy and its flags, and a frame in progress is
+       not disturbed. A clear request cut by the reset may or may not have
+       cleared its flag. The core keeps its loaded copy until the next commit,
+       even though the ring then reads reset values.
+   * - both resets
+     - Every register takes its reset value. The core raises ``need``, the
+       ring sends its reset set and the first frame runs with it. The order in
+       which the two resets end is free.
+
+The reset pulse of four ring cycles (20 ns) is longer than the core's
+synchronizer delay. A ``request`` cut by a ring reset has therefore either been
+captured whole or never been seen by the core.
+
+Error cases
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - case
+     - flag
+     - outcome
+   * - pixel without ``pix_sof`` outside a frame
+     - ``framing_error``
+     - taken and discarded
+   * - ``pix_eol`` missing at ``x = W - 1`` or set elsewhere
+     - ``framing_error``
+     - the count goes on
+   * - ``pix_sof`` on a pixel other than the first
+     - ``framing_error``
+     - counted as a pixel of the frame
+   * - ``pix_cam`` different from the frame's camera
+     - ``framing_error``
+     - counted as a pixel of the frame
+   * - ``pix_eof`` before the last counted pixel
+     - ``framing_error``
+     - the frame ends at that pixel, and the rest of it is supplied as zeros,
+       one a cycle, with ``pix_ready`` low
+   * - last counted pixel without ``pix_eof``
+     - ``framing_error``
+     - the frame ends there, and later pixels up to the next ``pix_sof`` are
+       discarded
+   * - tracked set of another camera
+     - ``camera_mismatch``
+     - taken whole through its ``trk_last``, marks nothing, and the frame
+       waits for another set
+   * - tracked word outside the frame
+     - none
+     - marks nothing
+   * - commit with an illegal size
+     - ``refused_size``
+     - committed set unchanged
+   * - ring byte pairing broken (a command byte after a command byte)
+     - none
+     - forwarded unchanged, performs nothing
+   * - access to register 11 to 15
+     - none
+     - reads 0, write ignored
+
+Every flag is sticky until it is cleared through STATUS or by the reset of its
+domain.
+
+Clocks, resets and test
+-----------------------
+
+The approved list has one flop, the positive-edge scan flop without a reset
+pin, and one clock gate. Every reset is therefore synchronous, and no flop uses
+the negative edge. Datapath registers have no reset.
+
+``tensor_unit``, ``score_unit`` and ``accept_unit`` each clock their flops
+through one ``clock_gate`` (``u_clock_gate``). Its enable is high while the unit
+holds valid or busy state, while an input arrives, and during reset, so that a
+synchronous reset also reaches an idle unit. Their SRAMs stay on the free
+clock. ``scan_en`` is the test enable of every clock gate.
+
+All flops are scan flops. Eight chains, balanced to within one flop, are
+stitched by location after global placement, so ``scan_out`` is tied low in
+the RTL. All ``clk_ring`` flops sit at one end of one chain with a single hop
+to ``clk_core`` flops. No chain ends on the first stage of a synchronizer. In
+``shift`` mode the tester drives both clock pins with one 100 MHz clock, the
+constraints define both clocks at 10 ns without clock groups, and the one
+crossing hop is repaired for hold.
+
+Floorplan
+---------
+
+The block is a strip four times as tall as wide, between the frame-buffer
+reader to the west and the tracker to the east. The outline follows from 52%
+utilization over the core area, counting standard cells and macros.
+
+.. list-table:: Area
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - pixel lines, 3 x 16.72 x 84.0
+     - 4,213
+   * - score lines and grid, 7 x 16.72 x 42.0
+     - 4,916
+   * - cell heaps, 33.25 x 46.8
+     - 1,556
+   * - candidate lists, 20.33 x 166.6
+     - 3,387
+   * - heads and tails, 8.36 x 42.0
+     - 351
+   * - macros
+     - 14,423
+   * - standard cells (estimate until synthesis: 50,000 cells, about 8,000
+       flops)
+     - 8,000
+   * - total
+     - 22,423
+   * - core at 52%
+     - 43,122
+
+A 4:1 strip of 43,122 um2 is 103.8 x 415.3 um. On the placement grid
+(0.054 um sites, 0.27 um rows) the core is 1,926 sites by 1,538 rows,
+104.004 x 415.26 um, which gives 51.9% with the estimate. The outline is fixed
+at RTL freeze from the synthesized cell area by the same steps.
+
+Macros stand in two columns along the long edges. Every macro has its pins along
+one long side, on M4. Within a column the macros abut, with a 2 um keep-out on
+the pin side only, for hold buffers and pin access.
+
+* The west column holds the three pixel-line RAMs, then the three score-line
+  RAMs below them, mirrored so that their pins face east. It is 16.72 um wide
+  and 378.0 um tall, which leaves a 37.3 um gap at the north end for the pixel
+  pins.
+* The east column holds the candidate store at the south end (166.6 um), the
+  tracker pin gap (38.7 um), then the four grid RAMs and the heads and tails
+  RAM (210.0 um), with their pins facing west. It is 20.33 um wide.
+* The heap RAM stands in the channel beside the suppression logic.
+
+The channel between the columns is 104.004 - 16.72 - 20.33 = 66.95 um wide, and
+62.95 um after the keep-outs. Logic follows the data from north to south: the
+pixel port and line-buffer control by the pixel-line RAMs, then the product
+array and adder trees, the score unit, the suppression unit beside the
+score-line RAMs and the heap. The acceptance logic sits against the candidate
+store and the grid RAMs, with the tracker pins beside it. The ring node and
+``config_cdc`` sit at the south edge by the ring pins.
+
+The west column needs 378.0 um plus about 12 um for the 15 pixel pins, so the
+core is at least 390 um tall. That is 97.5 x 390 um, or 38,025 um2, and at 52%
+it takes at least 5,350 um2 of standard cells. If the synthesized cell area is
+smaller, one score-line RAM or the heads and tails RAM moves into the channel
+beside the heap RAM, which shortens its column by 42.0 um.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - west, north end
+     - pixel port (15)
+     - M4
+   * - east, above the candidate store
+     - tracker and feature ports (87)
+     - M4
+   * - south
+     - ring ports (22), clocks, resets, scan (17)
+     - M5
+
+Signals use M1 to M7, and M8 and M9 carry power only. The power grid has M1 and
+M2 rails, M5 and M6 straps with M5 over every macro to reach its M4 supply
+pins, and an M8 and M9 mesh that carries the supply pins. The static IR drop is
+held to 2% of each rail, with 2 mW for each macro and 4 mW for the 2048 x 39,
+28 mW of macro power in all.
+
+The core clock enters at the south edge and runs unloaded to mid-height
+(about 208 um). From there a balanced tree with equal wire to taps about 50 um
+apart feeds local trees. This keeps the core skew within 80 ps along the
+strip and every port register within 50 ps of the mean arrival. The ring clock
+feeds only the ring logic at the south edge.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - path
+     - derivation
+     - budget
+   * - flop to flop, ``clk_core`` at SS
+     - 1,176 ps less 35 ps uncertainty and 80 ps skew is 1,061 ps, or
+       1,010 ps before the 5% derate. The launching flop's clock to output
+       and the capturing flop's setup take the rest.
+     - about 900 ps of logic
+   * - SRAM read to flop
+     - 240 ps clock to output (typical view with 10% derate, an estimate)
+       leaves (1,061 - 240) / 1.05 = 782 ps, less the capturing setup.
+     - about 750 ps of logic
+   * - flop to SRAM input
+     - 55 ps setup leaves (1,061 - 55) / 1.05 = 958 ps, less the launching
+       clock to output. SRAM inputs are driven from flops.
+     - about 900 ps
+   * - pixel port, in and out
+     - 1,176 - 470 - 35
+     - 671 ps inside the block
+   * - tracker and feature ports
+     - 1,176 - 590 - 35
+     - 551 ps inside the block
+   * - ring ports
+     - 5,000 - 2,500 - 35
+     - 2,465 ps inside the block
+   * - scan shift, every port
+     - 10 ns period, 3.0 ns outside
+     -
+   * - hold
+     - 10 ps uncertainty at SS and FF
+     -
+
+Every input pin meets a flop with at most a small gate before it, and every
+output pin is driven by a flop, so each port budget holds one wire and one
+gate. The walk loop is fixed at one cycle: grid read data, 64-to-1 bit select
+and accept decision. The reduced cell list has no three-high stacks, so adders
+are kept to about 16 bits a stage.
+
+Throughput
+----------
+
+The block must carry pixels in at least 95% of its cycles. A frame's cycles
+run from the cycle that takes its first pixel to the cycle in which
+``pix_ready`` is high again after its barrier, with pixels always offered,
+``feat_ready`` always high and the tracked set sent at frame start. Its stalled
+cycles are these cycles less its pixels. With ``N`` pixels a frame, the limit
+is ``N / (N + stalls) >= 0.95``, so ``stalls <= N / 19``, rounded down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - pixels
+     - stalled cycles, at most
+     - pixel share at the limit
+   * - 192 x 64
+     - 12,288
+     - 646
+     - 95.005%
+   * - 1280 x 800
+     - 1,024,000
+     - 53,894
+     - 95.00006%
+
+At 647 and 53,895 cycles the share falls below 95%. The stall of a frame is
+the drain, the flush of the last band, the walk (two cycles a candidate), disc
+marking and the grid clear (``ceil(H / 16) * ceil(W / 256)`` cycles). The four
+cameras need 491.5 Mpixel/s, and 95% of 850 MHz is 807.5 Mpixel/s.
+
+Verification
+------------
+
+The self-checking testbench ``tb/gftt_tb.sv`` drives the ports, sets the
+configuration through the ring and compares every output word with the
+reference model. The run list below names the runs and is completed with the
+testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``+test=``)
+     - covers
+   * - ``workload``
+     - back-to-back 192 x 64 frames from four cameras, set on the ring, with
+       candidates beside tracked features of the same and the next camera,
+       and the pixel share
+   * - ``big_frames``
+     - back-to-back 1280 x 800 frames
+   * - ``core_reset``
+     - core reset in mid-frame, in the walk, while idle, after odd and even
+       numbers of commits, and an access in the first cycle after it
+   * - ``ring_reset``
+     - ring reset in mid-packet, during a transfer and a clear, then a write
+       and a read-back, and an access in the first cycle after it
+   * - ``config``
+     - commits around the end of a core reset, commits during an open
+       transfer, refused sizes, every register
+   * - ``backpressure``
+     - ``feat_ready`` and ``ring_out_ready`` held low at random
+   * - ``errors``
+     - every error case and every status clear, including a clear while its
+       flag is set
+   * - ``heap_edges``
+     - maxima on both sides of a cell edge two and three columns apart, a
+       flush in progress, frames one cell wide
+   * - ``contrast``
+     - corners of contrast 150 and 200, sharp and blurred, each giving exactly
+       one feature
+   * - ``tracked``
+     - sets of another camera, empty sets, words outside the frame, sets
+       offered before the frame starts
