@@ -1,0 +1,108 @@
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+LIB_BUILD ?= build/lib
+SYNTH_BUILD ?= build/synth
+PNR_BUILD ?= build/pnr
+SIGNOFF_OUT ?= build/signoff
+OPENROAD ?= openroad -exit -no_init -threads 4
+
+include flow/lib/Makefile.inc
+include flow/synth/Makefile.inc
+
+SYNTH_NETLIST = $(SYNTH_RESULTS)/1_2_yosys.v
+export PNR_BUILD_DIR := $(abspath $(PNR_BUILD))
+export LIB_DIR := $(abspath $(LIB_BUILD))
+export SYNTH_NETLIST := $(abspath $(SYNTH_NETLIST))
+
+# a stage reruns when the content of its inputs changes, not their dates
+HASH_DIR = $(PNR_BUILD)/hash
+define content_stamp
+	@mkdir -p $(HASH_DIR)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+SDC_FILES = flow/sdc/gftt_func.sdc flow/sdc/gftt_shift.sdc
+COMMON = flow/common.tcl flow/corners.tcl
+
+.PHONY: all help lib synth floorplan pdn place cts route eco finish views \
+        bench signoff ci-flow check-floorplan check-skew check-cells clean FORCE
+
+all: finish
+
+help:
+	@echo "make lib synth floorplan pdn place cts route eco finish signoff"
+
+$(HASH_DIR)/synth.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) design.json flow/synth/* $(LIB_BUILD)/approved.txt flow/sdc/gftt_func.sdc)
+
+$(SYNTH_NETLIST): $(HASH_DIR)/synth.sha
+	$(MAKE) synth
+
+$(HASH_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(COMMON))
+$(PNR_BUILD)/1_floorplan.odb: $(HASH_DIR)/floorplan.sha
+	@mkdir -p $(PNR_BUILD)/logs
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(PNR_BUILD)/logs/1_floorplan.log
+
+$(HASH_DIR)/pdn.sha: $(PNR_BUILD)/1_floorplan.odb FORCE
+	$(call content_stamp,$(PNR_BUILD)/1_floorplan.odb flow/pdn.tcl $(COMMON))
+$(PNR_BUILD)/2_pdn.odb: $(HASH_DIR)/pdn.sha
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(PNR_BUILD)/logs/2_pdn.log
+
+$(HASH_DIR)/place.sha: $(PNR_BUILD)/2_pdn.odb FORCE
+	$(call content_stamp,$(PNR_BUILD)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) $(COMMON))
+$(PNR_BUILD)/3_place.odb: $(HASH_DIR)/place.sha
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(PNR_BUILD)/logs/3_place.log
+
+$(HASH_DIR)/cts.sha: $(PNR_BUILD)/3_place.odb FORCE
+	$(call content_stamp,$(PNR_BUILD)/3_place.odb flow/cts.tcl $(SDC_FILES) $(COMMON))
+$(PNR_BUILD)/4_cts.odb: $(HASH_DIR)/cts.sha
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_BUILD)/logs/4_cts.log
+
+$(HASH_DIR)/route.sha: $(PNR_BUILD)/4_cts.odb FORCE
+	$(call content_stamp,$(PNR_BUILD)/4_cts.odb flow/route.tcl $(SDC_FILES) $(COMMON))
+$(PNR_BUILD)/5_route.odb: $(HASH_DIR)/route.sha
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR_BUILD)/logs/5_route.log
+
+$(HASH_DIR)/eco.sha: $(PNR_BUILD)/5_route.odb FORCE
+	$(call content_stamp,$(PNR_BUILD)/5_route.odb flow/eco.tcl $(SDC_FILES) $(COMMON))
+$(PNR_BUILD)/6_eco.odb: $(HASH_DIR)/eco.sha
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_BUILD)/logs/6_eco.log
+
+$(HASH_DIR)/finish.sha: $(PNR_BUILD)/6_eco.odb FORCE
+	$(call content_stamp,$(PNR_BUILD)/6_eco.odb flow/finish.tcl $(SDC_FILES) $(COMMON))
+$(PNR_BUILD)/7_final.odb: $(HASH_DIR)/finish.sha
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR_BUILD)/logs/7_finish.log
+
+floorplan: $(PNR_BUILD)/1_floorplan.odb
+pdn: $(PNR_BUILD)/2_pdn.odb
+place: $(PNR_BUILD)/3_place.odb
+cts: $(PNR_BUILD)/4_cts.odb
+route: $(PNR_BUILD)/5_route.odb
+eco: $(PNR_BUILD)/6_eco.odb
+finish views: $(PNR_BUILD)/7_final.odb
+
+check-cells:
+	python3 flow/check_cells.py --macros 'fakeram*' $(LIB_BUILD)/approved.txt \
+	  $(wildcard $(SYNTH_NETLIST) $(PNR_BUILD)/[1-7]_*.odb)
+
+check-floorplan: $(PNR_BUILD)/3_place.odb
+	$(OPENROAD) flow/check_floorplan.tcl
+
+check-skew: $(PNR_BUILD)/4_cts.odb
+	$(OPENROAD) flow/check_skew.tcl
+
+bench:
+	signoff run signoff/gftt.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+signoff: finish check-cells check-skew
+	signoff run signoff/gftt.toml --out $(SIGNOFF_OUT)/gftt
+
+clean:
+	rm -rf $(PNR_BUILD) $(SYNTH_BUILD) $(SIGNOFF_OUT)
+
+FORCE:

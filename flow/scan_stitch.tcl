@@ -1,0 +1,265 @@
+set block [ord::get_db_block]
+set chain_count 8
+
+# scan flops and their clock pins
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact {CLK A} [[$iterm getMTerm] getName]] >= 0} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      error "clock net [$net getName] ends at [$inst getName]"
+    }
+    set net $next
+  }
+  error "clock net [$net getName] is too deep"
+}
+proc pin {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $name"
+  }
+  return $iterm
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend flops $inst
+    set domain($inst) [clock_root [[pin $inst CLK] getNet]]
+  } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+    error "[$inst getName] ($master) is not a scan flop"
+  }
+}
+set flop_total [llength $flops]
+if {$flop_total < $chain_count} {
+  error "$flop_total scan flops for $chain_count chains"
+}
+
+# synchronizer pairs
+# a first stage is named stage_1; its second stage is the flop that its output reaches through
+# buffers and inverters, and the two stay next to each other in one chain
+proc next_flop {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set output [pin $inst Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend found {*}[next_flop [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+set second_stages {}
+foreach inst $flops {
+  if {[regexp {stage_1} [$inst getName]]} {
+    set next [next_flop [[pin $inst QN] getNet]]
+    if {[llength $next] != 1} {
+      error "synchronizer stage [$inst getName] reaches [llength $next] flops"
+    }
+    set second([$inst getName]) [lindex $next 0]
+    lappend second_stages [lindex $next 0]
+  }
+}
+
+# chain units by location
+proc location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set ring_units {}
+set core_units {}
+foreach inst $flops {
+  if {[lsearch -exact $second_stages $inst] >= 0} continue
+  set unit_flops [list $inst]
+  if {[info exists second([$inst getName])]} {
+    lappend unit_flops $second([$inst getName])
+  }
+  lassign [location $inst] x y
+  set unit [list $x $y $unit_flops]
+  switch $domain($inst) {
+    clk_ring { lappend ring_units $unit }
+    clk_core { lappend core_units $unit }
+    default { error "[$inst getName] is clocked from $domain($inst)" }
+  }
+}
+proc unit_size {units} {
+  set size 0
+  foreach unit $units {
+    incr size [llength [lindex $unit 2]]
+  }
+  return $size
+}
+
+# chain lengths, balanced within one flop
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend lengths [expr {$flop_total / $chain_count + ($chain < $flop_total % $chain_count ? 1 : 0)}]
+}
+
+# the clk_ring flops start the chain of the strip slice nearest to them, so that one hop crosses the clock pins
+set ring_x 0
+foreach unit $ring_units {
+  set ring_x [expr {$ring_x + [lindex $unit 0]}]
+}
+set ring_x [expr {$ring_x / max(1, [llength $ring_units])}]
+set die [$block getDieArea]
+set ring_chain [expr {min($chain_count - 1, int($chain_count * ($ring_x - [$die xMin]) / [$die dx]))}]
+set ring_size [unit_size $ring_units]
+if {$ring_size >= [lindex $lengths $ring_chain]} {
+  error "$ring_size ring flops do not fit a chain of [lindex $lengths $ring_chain]"
+}
+
+# core flops in slices from west to east
+# each slice climbs its western half and comes back down its eastern half, so both chain ends sit at the south edge
+set queue [lsort -real -index 0 $core_units]
+array unset members
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set target [lindex $lengths $chain]
+  if {$chain == $ring_chain} {
+    set target [expr {$target - $ring_size}]
+  }
+  set taken {}
+  set deferred {}
+  set count 0
+  while {$count < $target && [llength $queue]} {
+    set queue [lassign $queue unit]
+    set size [llength [lindex $unit 2]]
+    if {$count + $size > $target} {
+      lappend deferred $unit
+      continue
+    }
+    lappend taken $unit
+    incr count $size
+  }
+  set queue [concat $deferred $queue]
+  if {$count != $target} {
+    error "chain $chain has $count of $target core flops"
+  }
+  set half [expr {[llength $taken] / 2}]
+  set upward [lsort -real -index 1 [lrange $taken 0 [expr {$half - 1}]]]
+  set downward [lsort -real -decreasing -index 1 [lrange $taken $half end]]
+  set ordered {}
+  if {$chain == $ring_chain} {
+    set ordered [lsort -real -index 1 $ring_units]
+  }
+  set members($chain) {}
+  foreach unit [concat $ordered $upward $downward] {
+    lappend members($chain) {*}[lindex $unit 2]
+  }
+}
+if {[llength $queue]} {
+  error "[unit_size $queue] flops left outside the chains"
+}
+
+# scan ports by location, west to east
+proc ports_by_x {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend found [list [$box xMin] $bterm]
+    }
+  }
+  lmap item [lsort -integer -index 0 $found] { lindex $item 1 }
+}
+set scan_inputs [ports_by_x {scan_in\[*}]
+set scan_outputs [ports_by_x {scan_out\[*}]
+if {[llength $scan_inputs] != $chain_count || [llength $scan_outputs] != $chain_count} {
+  error "expected $chain_count scan_in and scan_out ports"
+}
+set enable [[$block findBTerm scan_en] getNet]
+if {$enable eq "NULL"} {
+  set enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $enable
+}
+
+# stitching
+set chain_file [open $build_dir/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [lindex $scan_inputs $chain]
+  set scan_out [lindex $scan_outputs $chain]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block [$scan_in getName]]
+    $scan_in connect $previous
+  }
+  foreach inst $members($chain) {
+    set select [pin $inst SE]
+    $select disconnect
+    $select connect $enable
+    set serial [pin $inst SI]
+    $serial disconnect
+    $serial connect $previous
+    set output [pin $inst QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $previous
+    }
+  }
+
+  # the port's old driver is the tie-off from synthesis
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  if {$old ne "NULL" && ![llength [$old getBTerms]]} {
+    odb::dbNet_destroy $old
+  }
+  $scan_out connect $previous
+  puts $chain_file "[$scan_in getName] [$scan_out getName] [llength $members($chain)] [lmap inst $members($chain) {$inst getName}]"
+  puts [format "scan: chain %d %s -> %s, %d flops%s" $chain [$scan_in getName] [$scan_out getName] \
+    [llength $members($chain)] [expr {$chain == $ring_chain ? ", $ring_size clk_ring flops first" : ""}]]
+}
+close $chain_file
+
+# tie cells and buffers left without loads
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(TIE|BUF|INV|HB)} [$master getName]]} continue
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [$net getITermCount] > 1)} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isSignal]} {
+          $iterm disconnect
+          if {[$net getITermCount] == 0 && ![llength [$net getBTerms]]} {
+            odb::dbNet_destroy $net
+          }
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set changed 1
+    }
+  }
+}
+puts "scan: $flop_total flops in $chain_count chains, $removed tie-offs removed"

@@ -1,0 +1,50 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+# the tester drives both clock pins with one 100 MHz clock, so the two are timed together
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# one chain hop runs from the last clk_ring flop to a clk_core flop; the two pins are driven
+# through separate chip-level trees, so that hop is repaired for 150 ps of skew between them
+set_clock_uncertainty -hold 150 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the memories have a typical view only, so they get 10% in place of 5%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# every flop shifts
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# tester timing on the core clock
+set core [at_mean_arrival clk_core]
+set core_inputs [get_ports {rst_core_n pix_valid pix_data* pix_sof pix_eol pix_eof pix_cam* trk_valid trk_data* trk_last trk_cam* feat_ready scan_in*}]
+set core_outputs [get_ports {pix_ready trk_ready feat_valid feat_data* scan_out*}]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# tester timing on the ring clock
+set ring [at_mean_arrival clk_ring]
+set ring_inputs [get_ports {rst_ring_n ring_in_valid ring_in_data* ring_in_first ring_out_ready}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data* ring_out_first}]
+set_input_delay {*}$ring -max 3000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 3000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
