@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
@@ -28,7 +29,7 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SDC_FILES = flow/sdc/gftt_func.sdc flow/sdc/gftt_shift.sdc
 COMMON = flow/common.tcl flow/corners.tcl
 
-.PHONY: all help lib synth floorplan pdn place cts route eco finish views \
+.PHONY: all help lib synth floorplan pdn global place cts route eco finish views \
         bench signoff ci-flow check-floorplan check-skew check-cells clean FORCE
 
 all: finish
@@ -53,10 +54,15 @@ $(HASH_DIR)/pdn.sha: $(PNR_BUILD)/1_floorplan.odb FORCE
 $(PNR_BUILD)/2_pdn.odb: $(HASH_DIR)/pdn.sha
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(PNR_BUILD)/logs/2_pdn.log
 
-$(HASH_DIR)/place.sha: $(PNR_BUILD)/2_pdn.odb FORCE
-	$(call content_stamp,$(PNR_BUILD)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(SDC_FILES) $(COMMON))
+$(HASH_DIR)/global.sha: $(PNR_BUILD)/2_pdn.odb FORCE
+	$(call content_stamp,$(PNR_BUILD)/2_pdn.odb flow/place_global.tcl $(SDC_FILES) $(COMMON))
+$(PNR_BUILD)/3_1_global.odb: $(HASH_DIR)/global.sha
+	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(PNR_BUILD)/logs/3_1_global.log
+
+$(HASH_DIR)/place.sha: $(PNR_BUILD)/3_1_global.odb FORCE
+	$(call content_stamp,$(PNR_BUILD)/3_1_global.odb flow/place_detail.tcl flow/scan_stitch.tcl $(SDC_FILES) $(COMMON))
 $(PNR_BUILD)/3_place.odb: $(HASH_DIR)/place.sha
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(PNR_BUILD)/logs/3_place.log
+	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(PNR_BUILD)/logs/3_place.log
 
 $(HASH_DIR)/cts.sha: $(PNR_BUILD)/3_place.odb FORCE
 	$(call content_stamp,$(PNR_BUILD)/3_place.odb flow/cts.tcl $(SDC_FILES) $(COMMON))
@@ -79,6 +85,7 @@ $(PNR_BUILD)/7_final.odb: $(HASH_DIR)/finish.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR_BUILD)/logs/7_finish.log
 
 floorplan: $(PNR_BUILD)/1_floorplan.odb
+global: $(PNR_BUILD)/3_1_global.odb
 pdn: $(PNR_BUILD)/2_pdn.odb
 place: $(PNR_BUILD)/3_place.odb
 cts: $(PNR_BUILD)/4_cts.odb

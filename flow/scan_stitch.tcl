@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* $master]} {
     lappend flops $inst
     set domain($inst) [clock_root [[pin $inst CLK] getNet]]
-  } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+  } elseif {![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential] && ![string match ICG* $master]} {
     error "[$inst getName] ($master) is not a scan flop"
   }
 }

@@ -1,5 +1,5 @@
 module gftt #(
-  parameter int WINDOW = 5
+  parameter int WINDOW = 3
 ) (
   input  logic        clk_core,
   input  logic        clk_ring,
@@ -81,7 +81,6 @@ module gftt #(
   logic [9:0]  score_y;
   logic        score_last;
   logic [15:0] score;
-  logic [7:0]  score_code;
 
   logic        sup_valid;
   logic [10:0] sup_x;
@@ -209,8 +208,7 @@ module gftt #(
     .score_x      (score_x),
     .score_y      (score_y),
     .score_last   (score_last),
-    .score        (score),
-    .score_code   (score_code)
+    .score        (score)
   );
 
   suppress_unit #(

@@ -16,8 +16,7 @@ module score_unit #(
   output logic [10:0]          score_x,
   output logic [9:0]           score_y,
   output logic                 score_last,
-  output logic [15:0]          score,
-  output logic [7:0]           score_code
+  output logic [15:0]          score
 );
 
   // stages of isqrt: one a root digit pair, and two where the difference is wider than the split width
@@ -177,29 +176,13 @@ module score_unit #(
     .sum      (scaled)
   );
 
-  // border mask and logarithmic code
+  // border mask
   logic        scored;
-  logic [3:0]  position;
-  logic [15:4] normal_8;
-  logic [15:8] normal_4;
-  logic [15:10] normal_2;
-  logic [3:0]  mantissa;
 
   assign scored = (tag[LATENCY-2][10:0] >= 11'(FIRST)) && (tag[LATENCY-2][20:11] >= 10'(FIRST));
 
-  // leading-one position and the four bits below it
-  assign position[3] = |scaled[15:8];
-  assign normal_8 = position[3] ? scaled[15:4] : {scaled[7:0], 4'b0};
-  assign position[2] = |normal_8[15:12];
-  assign normal_4 = position[2] ? normal_8[15:8] : normal_8[11:4];
-  assign position[1] = |normal_4[15:14];
-  assign normal_2 = position[1] ? normal_4[15:10] : normal_4[13:8];
-  assign position[0] = normal_2[15];
-  assign mantissa = position[0] ? normal_2[14:11] : normal_2[13:10];
-
   always_ff @(posedge gated_clk) begin
     score <= scored ? scaled : '0;
-    score_code <= scored ? {position, mantissa} : '0;
   end
 
 endmodule

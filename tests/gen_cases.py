@@ -40,7 +40,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 import gftt_model as model  # noqa: E402
 
-WINDOW = 5
+WINDOW = 3
 BORDER = WINDOW // 2 + 2
 OUT = ROOT / "tests" / "cases"
 
@@ -147,6 +147,23 @@ def word(x, y):
     return ((y & 0xFFFF) << 16) | (x & 0xFFFF)
 
 
+def features_marked(frame, points):
+    """Features with discs marked around the given points, even outside the frame (clipped to the grid)."""
+    threshold, distance, budget, width, height = frame["config"]
+    kept = model.cell_best(model.candidates(processed_image(frame), WINDOW, threshold))
+    grid = model.OccupancyGrid(width, height, distance)
+    for x, y in points:
+        grid.mark(x, y)
+    accepted = []
+    for x, y, score in model.walk_order(kept):
+        if len(accepted) == budget:
+            break
+        if not grid.marked(x, y):
+            accepted.append((x, y, model.code_of(score)))
+            grid.mark(x, y)
+    return accepted
+
+
 def features_of(frame, tracked=None):
     threshold, distance, budget, width, height = frame["config"]
     if tracked is None:
@@ -228,6 +245,14 @@ def write(name, frames):
     print("%-13s %3d frames %6d words" % (name, len(frames), total))
 
 
+def lambda_map(image):
+    (top, left), (a, b, c) = model.tensor_sums(image, WINDOW)
+    root = np.floor(np.sqrt(((a - c) ** 2 + 4 * b * b).astype(np.float64))).astype(np.int64)
+    lambdas = np.zeros(image.shape, dtype=np.int64)
+    lambdas[top:top + a.shape[0], left:left + a.shape[1]] = (a + c - root) >> 1
+    return lambdas
+
+
 def near(features, x, y, radius):
     return [f for f in features if abs(f[0] - x) <= radius and abs(f[1] - y) <= radius]
 
@@ -302,6 +327,10 @@ def core_reset():
             item["sets"] = [(camera, grid)]
         item.update(extra)
         frames.append(item)
+    after_cut = frames[6]
+    assert features_of(after_cut) != features_of(after_cut, tracked=[(w & 0xFFFF, w >> 16) for w in grid]), \
+        "marks left by the cut frame must change the next frame"
+    assert all(features_of(item) for item in frames if not item["cut"])
     return frames
 
 
@@ -325,19 +354,26 @@ def config_run():
         config(20, 4, 10, 64, 32),
         config(30, 16, 5, 80, 40),
         config(50, 8, 60, 96, 32),
-        config(10, 0, 60, 72, 24),
+        config(5, 0, 60, 72, 24),
         config(25, 20, 40, 64, 48),
         config(35, 6, 25, 48, 40),
         config(35, 6, 25, 48, 40),
         config(15, 8, 0, 32, 16),
         config(30, 12, 2047, 1280, 16),
+        config(20, 8, 30, 96, 48),
     ]
     frames = []
     for k, cfg in enumerate(sizes):
         item = frame(cfg, k % 4, seed=500 + k, blocks=1, noise=7, background=20, flags=FLAG_DRAIN)
-        if k in (1, 3, 5, 6, 7):
+        if k in (1, 3, 5, 6, 7, 12):
             item["flags"] |= FLAG_RESET_BEFORE
         frames.append(item)
+    for item in frames:
+        assert features_of(item) or item["config"][2] == 0
+    overtaken = dict(frames[8], config=sizes[8][:2] + (1,) + sizes[8][3:])
+    assert features_of(overtaken) != features_of(frames[8]), "the overtaken commit must change record 8"
+    newer = dict(frames[12], config=sizes[12][:2] + (1,) + sizes[12][3:])
+    assert features_of(newer) != features_of(frames[12]), "the commit cut by the ring reset must change record 12"
     return frames
 
 
@@ -374,49 +410,80 @@ def errors():
         if extra.get("mismatch"):
             other = (camera + 1) % 4
             item["sets"] = [(other, [word(20, 20), word(30, 10), word(40, 20)]), (camera, [word(21, 21)])]
+            assert features_of(item) != features_of(item, tracked=[(20, 20), (30, 10), (40, 20), (21, 21)])
         frames.append(item)
     frames[0]["flags"] |= FLAG_CONFIGURE
     return frames
 
 
-def edge_pairs(features):
-    positions = set((f[0], f[1]) for f in features)
-    pairs = {2: [], 3: []}
-    for x, y in positions:
-        for gap in (2, 3):
-            if (x + gap, y) in positions and (x >> 6) != ((x + gap) >> 6) and 64 <= y < 68:
-                pairs[gap].append((x, y))
-    return pairs
+# each patch gives strict maxima at exactly its (1, 1) pixel and the one gap columns to the right
+PAIR_PATCH = {
+    2: [[0, 120, 40, 40, 80], [40, 80, 120, 120, 0], [120, 80, 80, 0, 120]],
+    3: [[40, 120, 0, 0, 120, 80], [40, 120, 120, 0, 80, 120], [80, 80, 80, 80, 40, 0]],
+}
+
+
+def pair_patch(x, y, gap):
+    return [(x - 1 + column, y - 1 + row, x + column, y + row, level, 0)
+            for row, levels in enumerate(PAIR_PATCH[gap]) for column, level in enumerate(levels) if level]
+
+
+def dot(x, y):
+    return (x, y, x + 1, y + 1, 100, 0)
+
+
+def edge_frame(gaps):
+    """Maxima across the cell edges of a 256 x 128 frame, on band 1's first row and on two later rows."""
+    cfg = config(0, 3, 2047, 256, 128)
+    rects = []
+
+    # band 0: seven equal dots a cell on separate rows, so the flush has 24 entries to list
+    for cell in range(4):
+        rects += [dot(cell * 64 + 6 + 8 * k, 5 + 7 * k + 2 * cell) for k in range(7)]
+
+    # band 1: pairs on its first row while band 0 is flushed, heaps filled, then pairs on fetched heaps
+    pairs = []
+    for row, order in ((64, gaps), (90, gaps[::-1]), (96, gaps)):
+        for edge, gap in zip((64, 128, 192), order):
+            left = edge - 1 if gap == 2 or row != 64 else edge - 2
+            rects += pair_patch(left, row, gap)
+            pairs.append((left, row, gap))
+    for cell in range(4):
+        rects += [dot(cell * 64 + 12 + 8 * k, 72 + 2 * k) for k in range(6)]
+
+    item = frame(cfg, 0, background=100, rects=rects)
+    image = processed_image(item)
+    listed = model.candidates(image, WINDOW, cfg[0])
+    kept = model.cell_best(listed)
+    found = [(f[0], f[1]) for f in features_of(item)]
+    band_rows = set(k[1] for k in kept if k[1] < 64)
+    assert len(band_rows) == 24, "band 0 must list 24 entries on separate rows"
+    for x, y, gap in pairs:
+        assert (x, y) in found and (x + gap, y) in found, ("pair missing", x, y, gap)
+        cells = (x >> 6, (x + gap) >> 6)
+        assert cells[0] != cells[1]
+        if y > 64:
+            # both cells are full, so each member replaces an entry of its own heap
+            for cell in cells:
+                held = [k for k in listed if k[0] >> 6 == cell and 64 <= k[1] < y]
+                assert len(held) >= 6, ("heap not full before the pair", x, y, cell)
+    return item
 
 
 def heap_edges():
     frames = []
 
-    # maxima across cell edges in the first rows of band 1, while band 0 is flushed
-    cfg = config(0, 3, 2047, 256, 128)
-    patches = []
-    for edge in (64, 128, 192):
-        patches.append((edge - 8, 58, edge + 8, 72, -40, 0x80))
-    for cell in range(4):
-        patches.append((cell * 64 + 16, 40, cell * 64 + 48, 58, -40, 0x80))
-    found = None
-    for seed in range(1, 400):
-        item = frame(cfg, 0, seed=seed, background=100, rects=patches)
-        pairs = edge_pairs(features_of(item))
-        if pairs[2] and pairs[3]:
-            found = item
-            break
-    assert found, "no seed gives maxima two and three columns apart across a cell edge"
-    print("heap_edges     pairs", edge_pairs(features_of(found)))
-    found["flags"] = FLAG_CONFIGURE
-    frames.append(found)
+    # maxima two and three columns apart across every cell edge
+    frames.append(edge_frame((2, 3, 2)))
+    frames.append(edge_frame((3, 2, 3)))
+    frames[0]["flags"] = FLAG_CONFIGURE
 
     # one cell wide, peaks on even and odd rows
     cfg = config(0, 3, 2047, 64, 64)
     peaks = [(20, 10), (40, 11), (12, 30), (50, 31), (30, 45), (46, 52)]
     item = frame(cfg, 1, background=80, rects=[(x - 1, y - 1, x + 2, y + 2, 90 + 10 * k, 0) for k, (x, y) in enumerate(peaks)],
                  flags=FLAG_CONFIGURE)
-    assert len(features_of(item)) == 6
+    assert sorted((f[0], f[1]) for f in features_of(item)) == sorted(peaks)
     frames.append(item)
     frames.append(frame(cfg, 1, seed=77, background=100, rects=[(4, 4, 60, 60, -40, 0x80)]))
 
@@ -449,6 +516,14 @@ def contrast():
         assert len(found) == len(corners), found
         for x, y in corners:
             assert len(near(found, x, y, 2)) == 1, (x, y, found)
+
+        # at the sharp corners of contrast 200 more than one lambda exceeds 16 bits,
+        # so a clipped score would leave no strict maximum there
+        lambdas = lambda_map(processed_image(item))
+        for k in (2,) if camera == 0 else ():
+            x0 = 12 + 60 * k
+            for x, y in [(x0, 20), (x0 + 23, 20), (x0, 43), (x0 + 23, 43)]:
+                assert (lambdas[y - 2:y + 3, x - 2:x + 3] > 0xFFFF).sum() > 1, (x, y)
         frames.append(item)
     return frames
 
@@ -463,6 +538,9 @@ def tracked():
     frames.append(frame(cfg, 0, seed=804, blocks=1, noise=7, background=20, offer=(OFFER_THIS_FRAME, 128 * 20)))
     beside_pair(frames[0], frames[1])
     beside_pair(frames[3], frames[4])
+    early = features_of(frames[2], tracked=[])[0]
+    frames[2]["sets"] = [(2, [word(early[0] + 1, early[1])])]
+    assert (early[0], early[1]) not in [(f[0], f[1]) for f in features_of(frames[2])]
 
     cover = [word(x, y) for y in range(0, 64, 8) for x in range(0, 128, 8)]
     frames.append(frame(cfg, 1, seed=805, blocks=1, noise=7, background=20, tracked=[(1, cover)]))
@@ -470,6 +548,17 @@ def tracked():
 
     frames.append(frame(cfg, 2, seed=806, background=90))
     assert features_of(frames[-1]) == []
+
+    # words just past the right and the bottom edge, beside features that their discs would drop
+    item = frame(cfg, 1, seed=810, blocks=1, noise=7, background=20)
+    right = [f for f in features_of(item, tracked=[]) if f[0] >= 118][0]
+    bottom = [f for f in features_of(item, tracked=[]) if f[1] >= 54][0]
+    beyond = [(128, right[1]), (bottom[0], 64)]
+    item["sets"] = [(1, [word(x, y) for x, y in beyond])]
+    assert features_of(item) == features_of(item, tracked=[])
+    for point in beyond:
+        assert features_marked(item, [point]) != features_of(item)
+    frames.append(item)
 
     cfg = config(10, 40, 100, 128, 64)
     edges = [word(0, 0), word(127, 0), word(0, 63), word(127, 63), word(128, 10), word(10, 64), word(0xFFFF, 0xFFFF)]

@@ -26,25 +26,3 @@ set_dont_touch [get_nets scan_en]
 global_placement -timing_driven -density 0.62
 write_db $build_dir/3_1_global.odb
 
-# scan chains
-source $flow_dir/scan_stitch.tcl
-unset_dont_touch [get_nets scan_en]
-write_db $build_dir/3_2_scan.odb
-
-# electrical repair and legalization
-estimate_parasitics -placement
-repair_design
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# timing at the slow corner
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build_dir/3_place_setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $build_dir/3_place_hold.rpt
-report_design_area
-
-write_db $build_dir/3_place.odb
