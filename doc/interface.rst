@@ -209,18 +209,29 @@ transfer, and the block's own outputs follow the same rule. Every input pin is
 sampled by a flop and every output pin is driven by a flop, so ready never
 depends on valid in the same cycle.
 
-While a domain is in reset, and until its logic can take data, its ready
-outputs are low and its valid outputs are low. ``ring_in_ready`` is high no
-later than 4 ``clk_ring`` cycles after ``rst_ring_n`` rises, unless the ring
-output is held. After a core reset, ``pix_ready`` rises once the grid is clear
-(256 cycles) and a configuration copy has been loaded, ``trk_ready`` stays low
-until a frame starts, and ``feat_valid`` stays low until the next frame's
-words.
-
 Inside a frame the pixel port takes one pixel a cycle, with ``pix_ready``
-high, except while an early ``pix_eof`` is followed by internal zeros. The
-first tracked word of a frame can be taken in the cycle after the ``pix_sof``
-transfer.
+high, except while an early ``pix_eof`` is followed by internal zeros.
+``trk_ready`` rises at the fourth ``clk_core`` edge after the ``pix_sof``
+transfer, so the first tracked word of a frame can be taken at the fifth edge.
+After each transfer ``trk_ready`` is low for at least two cycles, so the port
+takes at most one word every three cycles, and it stays low while the word's
+disc is marked.
+
+Each reset pin is sampled by two flops. The ready and valid outputs of a
+domain fall at the first edge at which its synchronized reset is high, which
+is two edges after the pin is first sampled low. A transfer taken in the
+cycles up to that edge may be lost. This is specified, because after a core
+reset every pixel up to the next ``pix_sof`` is discarded, and after a ring
+reset every byte up to the next one with ``first`` set. While a domain is in
+reset, and until its logic can take data, its ready outputs are low and its
+valid outputs are low.
+
+``ring_in_ready`` is high no later than 4 ``clk_ring`` cycles after
+``rst_ring_n`` rises, unless the ring output is held. After a core reset the
+grid is cleared in 256 cycles, and ``pix_ready`` rises about 260 ``clk_core``
+cycles after ``rst_core_n`` rises, once the clear is done and a configuration
+copy has been loaded. ``trk_ready`` stays low until a frame starts, and
+``feat_valid`` stays low until the next frame's words.
 
 Feature word
 ------------
@@ -384,9 +395,10 @@ Colliding requests
      - The frame uses the copy loaded before its ``pix_sof`` transfer. Which
        of the two that is depends on the transfer timing, so a test waits for
        ``pending = 0`` and 8 ``clk_ring`` cycles before it sends the frame.
-   * - copy loaded in the cycle of a ``pix_sof`` transfer
-     - The frame uses the copy loaded before, and the new copy applies from
-       the next frame.
+   * - copy loaded around a ``pix_sof`` transfer
+     - The frame uses the copy that stands after the edge that takes its
+       ``pix_sof`` pixel. A copy loaded at that edge applies to the frame,
+       and a copy loaded at a later edge applies from the next frame.
    * - ring read of COMMIT while a transfer starts
      - The read returns ``pending`` as it stands in the cycle the node takes
        the data byte. Both sides are in one clock domain, so the outcome is
@@ -405,19 +417,26 @@ Colliding requests
        the flag at 1.
    * - STATUS clear while a clear of the same flag is open
      - The clear is held and sent as a new request when the open one has
-       ended, so it is never lost.
+       ended, so it is never lost. Several clears in that time are sent as
+       one.
    * - STATUS write of several bits
      - Each bit is handled on its own as above.
    * - tracked word while a disc is marked
      - ``trk_ready`` is low and the word waits at the port.
    * - tracked set offered before the frame starts
-     - ``trk_ready`` stays low until the cycle after the frame's ``pix_sof``
-       transfer, and the set then belongs to that frame.
+     - ``trk_ready`` stays low until the fourth edge after the frame's
+       ``pix_sof`` transfer, and the set then belongs to that frame.
    * - tracked set of another camera
      - It is taken whole through its ``trk_last``, marks nothing, sets
        ``camera_mismatch``, and the frame waits for another set.
    * - tracked set offered after the frame's set is complete
      - ``trk_ready`` is low until the next frame starts.
+   * - tracked set cut by a core reset
+     - The set is not resumed. At the next frame its remaining words are
+       taken as a set whose camera is the ``trk_cam`` of the first remaining
+       word. A set of another camera is then dropped with
+       ``camera_mismatch``, and a set of the frame's camera stands as the
+       frame's set.
    * - ``feat_ready`` low during the walk
      - The walk pauses with the word held at the port. No word is lost or
        repeated, and the barrier lasts longer.

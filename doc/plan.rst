@@ -22,9 +22,15 @@ itself.
 The block runs one frame at a time at 850 MHz (``clk_core``, 1,176 ps). Its
 configuration sits in an 8-bit register ring on ``clk_ring`` (5 ns), which is
 asynchronous to the core. It is one flat level on the approved ASAP7 cell list
-with 13 SRAM macros. The window size is the parameter ``WINDOW`` (3, 5 or 7,
-planned at 5). Ports, transfers, registers and the outcome of colliding
+with 13 SRAM macros. Ports, transfers, registers and the outcome of colliding
 requests are specified in ``doc/interface.rst``.
+
+The window size is the parameter ``WINDOW``, which can be 3, 5 or 7. It is set
+to the value that brings the block nearest the planned size of 50,000 cells.
+The trial synthesis (run record R01, trial synthesis and the choice of
+``WINDOW``) gave 61,687 cells at 5 and 53,245 at 3, so ``WINDOW`` is 3. The
+rules below hold for every value, and the sizes of the built block are those
+for 3.
 
 Data path
 ---------
@@ -40,17 +46,18 @@ Data path
      - port register, frame start, row and column count, tag checks
      -
    * - ``line_buffer``
-     - ring of stored pixel rows, gradients ``Ix`` and ``Iy`` for every
+     - pixel stream held in a ring, gradients ``Ix`` and ``Iy`` for every
        window row of one column each cycle
      - three 256 x 128
    * - ``tensor_unit``
      - gradient products and window sums ``a``, ``b``, ``c``
      -
    * - ``score_unit``
-     - ``d``, integer square root, smaller eigenvalue, score and code
+     - ``d``, integer square root, smaller eigenvalue, score, zero outside
+       the scored region
      -
    * - ``suppress_unit``
-     - border, threshold and strict 3 x 3 maxima
+     - border, threshold, strict 3 x 3 maxima, score code of the centre
      - three 256 x 64
    * - ``cell_heap``
      - best six candidates of each cell, band flush in raster order
@@ -70,6 +77,42 @@ input pixel whose arrival produced it, and the unit after it finds the real
 position by a fixed offset. The frame's last pixel marks the last entry of
 every stream, so the back end knows when the frame has drained.
 
+The units up to the suppression have fixed latencies, counted from the cycle
+an entry is valid at a unit's input to the cycle its result is valid at the
+output.
+
+.. list-table:: Latency in cycles
+   :header-rows: 1
+
+   * - unit
+     - ``WINDOW`` 3
+     - ``WINDOW`` 5
+     - ``WINDOW`` 7
+   * - ``pixel_input``, pin to pixel stream
+     - 2
+     - 2
+     - 2
+   * - ``line_buffer``
+     - 3
+     - 3
+     - 3
+   * - ``tensor_unit``
+     - 8
+     - 8
+     - 9
+   * - ``score_unit``
+     - 25
+     - 25
+     - 27
+   * - ``suppress_unit``
+     - 4
+     - 4
+     - 4
+
+``suppress_unit`` gives an entry only for tags with ``x >= 2B`` and
+``y >= 2B``. ``score_unit`` sets the score to 0 for tags with ``x < 2h + 2``
+or ``y < 2h + 2``, which are not window centres.
+
 Function
 --------
 
@@ -82,7 +125,7 @@ Frame
 A frame is ``W`` columns by ``H`` rows. The pixel ``I(x, y)`` sits in column
 ``x`` (0 to ``W - 1``) and row ``y`` (0 to ``H - 1``), and pixels arrive row by
 row, left to right. The half width is ``h = WINDOW / 2`` (rounded down) and the
-border is ``B = h + 2``.
+border is ``B = h + 2``. At ``WINDOW`` 3 these are ``h = 1`` and ``B = 3``.
 
 Gradients
 ~~~~~~~~~
@@ -118,8 +161,16 @@ At the same centres::
 ``r`` is exact (the integer square root). ``lambda`` is never negative because
 ``r <= a + c``. The shift ``S`` is the least one for which the largest
 ``lambda`` (``WINDOW^2 * 255^2``) fits 16 bits, so the score never saturates.
-The score is not defined outside these centres, and no candidate ever reads it
-there.
+At ``WINDOW`` 3, ``S`` is 4 and the largest score is 36,576. The score is not
+defined outside these centres, and no candidate ever reads it there.
+
+The root is found in radix 4, two root bits a stage. Each stage forms the
+three trial differences for the digits 1, 2 and 3 at once and keeps the
+largest digit that fits. ``d`` enters the root unit as ``2 * width(a) + 2``
+bits (42, 44 and 46), and when that width is ``4n + 2`` the first stage is a
+radix-2 stage on the top two bits. A stage whose difference is wider than
+20 bits is split over two cycles, the low halves first, so the root takes one
+cycle for each stage plus one for each split stage.
 
 .. list-table:: Operand widths
    :header-rows: 1
@@ -130,15 +181,19 @@ there.
      - ``d``
      - ``r``
      - ``lambda``
-     - root stages (two bits each)
+     - root stages
+     - split stages
+     - root cycles
      - ``S``
-   * - 3
+   * - 3 (built)
      - 20 bits
      - 21 bits signed
      - 41 bits
      - 21 bits
      - 20 bits
      - 11
+     - 3
+     - 14
      - 4
    * - 5
      - 21 bits
@@ -147,6 +202,8 @@ there.
      - 22 bits
      - 21 bits
      - 11
+     - 3
+     - 14
      - 5
    * - 7
      - 22 bits
@@ -155,6 +212,8 @@ there.
      - 23 bits
      - 22 bits
      - 12
+     - 4
+     - 16
      - 6
 
 The width of ``d`` follows from ``d = (a + c)^2 - 4 (a c - b^2)`` with
@@ -260,24 +319,64 @@ read-modify-write.
 Pixel lines
 ~~~~~~~~~~~
 
-Three ``sram_256x128`` (``g_line_ram[0..2].u_ram``) hold a ring of
-``WINDOW + 1`` row slots, because the gradients of the window rows need
-``WINDOW + 2`` pixel rows and one of them is the row arriving. Row ``y`` sits in
-slot ``y mod (WINDOW + 1)``. Slot ``s`` is in RAM ``s mod 3`` from address
-``(s div 3) * ceil(W / 16)``. A word holds 16 pixels, the pixel of column ``x``
-in word ``x >> 4`` at bits ``8k + 7`` to ``8k`` with ``k = x mod 16``. The
-arriving row overwrites the slot of row ``y - WINDOW - 1``, and each word of
-that slot is read before the 16 new pixels of the same word are written back.
+Three ``sram_256x128`` (``g_line_ram[0..2].u_ram``) hold the pixel stream in
+arrival order as one ring of 768 words, or 12,288 pixel positions. Ring word
+``w`` is in RAM ``w[9:8]`` at address ``w[7:0]``. A word holds 16 consecutive
+pixels, the ``k``-th of them at bits ``8k + 7`` to ``8k``. The frame's first
+pixel is written at position 0, so the pixel ``(x, y)`` sits at position
+``(y * W + x) mod 12,288``. Rows are not aligned to words, and a row whose
+width is not a multiple of 16 shares a word with the next row.
+
+The gradients of the window rows need ``WINDOW + 2`` pixel rows, the arriving
+row and ``WINDOW + 1`` stored rows. Stored row ``k`` (``k`` = 0 to ``WINDOW``)
+is row ``y - 1 - k`` and is read ``(k + 1) * W`` positions behind the write
+position, so every stored row needs one new word every 16 pixels, whatever the
+width. Each stored row has a current and a prefetched word register. Every RAM
+grants one access a cycle: the completed 16-pixel write first, then the lowest
+stored row that asks. Write priority keeps a write ahead of the read of the
+same word at ``W = 32``. A fetch returns at most 12 cycles after its request,
+and a returned word carries a one-bit epoch so that a word arriving after its
+row has moved on is dropped.
+
+At the frame's first pixel the write position restarts at 0, and the read
+position of stored row ``k`` at ``(k + 1) * W`` behind it, modulo 12,288. The
+words held then are stale, which affects only rows before the scored region.
+The ring serves every legal width because ``(WINDOW + 1) * W + 32 <= 12,288``
+(5,152 positions at ``WINDOW`` 3 and ``W`` = 1,280).
 
 Score lines
 ~~~~~~~~~~~
 
 Three ``sram_256x64`` (``g_score_ram[0..2].u_ram``) hold two score rows, row
-``y`` in slot ``q = y mod 2``. A word holds four scores, the score of column
-``x`` at bits ``16k + 15`` to ``16k`` with ``k = x mod 4``. Word ``n = x >> 2``
-of slot ``q`` is in RAM ``q`` at address ``n`` for ``n < 256``, and in RAM 2 at
-address ``64q + (n - 256)`` for ``n >= 256``. The score lines hold scores only,
-and the code is formed again from the stored score.
+``y`` in slot ``s = y mod 2``. A word holds four scores, the score of column
+``x`` at bits ``16j + 15`` to ``16j`` with ``j = x mod 4``. Word ``k = x >> 2``
+of slot ``s`` is in RAM ``s`` at address ``k`` for ``k < 256``, and in RAM 2 at
+address ``{0, s, k[5:0]}`` for ``k >= 256``. Addresses 128 to 255 of RAM 2 are
+not used.
+
+The entry of tag ``(x, y)`` makes at most one access over the three RAMs,
+chosen by its phase ``x mod 4`` in word ``k``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - access
+     - condition
+   * - 0
+     - read word ``k + 1`` of slot ``1 - y mod 2`` (row ``y - 1``)
+     - word ``k + 1`` lies in the row
+   * - 1
+     - read word ``k + 1`` of slot ``y mod 2`` (row ``y - 2``)
+     - word ``k + 1`` lies in the row
+   * - 3, or ``x = W - 1``
+     - write word ``k`` of slot ``y mod 2`` (row ``y``)
+     - always
+
+Every word of a slot is therefore read before it is overwritten. Word 0 is
+never read, because no decision uses columns 0 to 3. The score lines hold
+scores only, and ``suppress_unit`` forms the code of a candidate from the
+centre score.
 
 Cell heaps
 ~~~~~~~~~~
@@ -302,10 +401,27 @@ before it is flushed.
    * - 255 to 234
      - unused, written 0
 
-Valid entries are kept in raster order. Until a cell's word has been written
-in the current band, it counts as empty, whatever the RAM holds. In a frame one cell wide the
-next cell is the current one, so its heap stays in registers and is not
-fetched.
+Valid entries are kept in raster order, entry 0 the earliest. Until a cell's
+word has been written in the current band, it counts as empty, whatever the
+RAM holds.
+
+Two register sets hold the heap of the current cell and of the next one. A
+candidate is compared with the six held scores in one cycle, and the set is
+rewritten in the next, which is enough because candidates are at least two
+cycles apart. On the first entry of a new cell the sets swap, the old set is
+written back and the freed set is made ready for the cell after. It is
+emptied at the first decided row of a band (row ``B`` in band 0, row ``64k``
+otherwise), and fetched from the RAM in every other case. In a frame one cell wide (``W <= 64 + B``) the next
+cell is the current one, so its heap stays in registers and is not fetched.
+Writebacks and fetches have priority over flush reads.
+
+A band is flushed once its last cell has been written back. The flush first
+reads every cell of the band once to find the row of each cell's earliest
+entry. It then takes the rows from the lowest, reads on each row only the
+cells that hold an entry there, left to right, and sends those entries. A
+band's flush must end before the band after next writes the same bank. At the
+stated rate of the list builder this holds with a wide margin, and no hardware
+guards it.
 
 Candidate store
 ~~~~~~~~~~~~~~~
@@ -355,9 +471,9 @@ Four ``sram_256x64`` (``g_grid_ram[0..3].u_ram``) hold 64 squares a word. Square
 ``(sx, sy)`` is in RAM ``sy mod 4`` at address
 ``(sy >> 2) * ceil(W / 256) + (sx >> 6)``, bit ``sx mod 64``. A disc is marked
 four grid rows at a time, one row in each RAM. After each frame the first
-``ceil(H / 16) * ceil(W / 256)`` words of each RAM are cleared, which covers
-every word the frame can have marked. After a core reset all 256 words of each
-RAM are cleared.
+``ceil(H / 16) * ceil(W / 256)`` words of each RAM are cleared, one word of
+every RAM a cycle, which covers every word the frame can have marked. After a
+core reset all 256 words of each RAM are cleared, which takes 256 cycles.
 
 Frame sizes
 ~~~~~~~~~~~
@@ -376,14 +492,18 @@ other size is refused.
      - words used
      - capacity
      - size that fills it
-   * - pixel lines, ``WINDOW`` 3 or 5
-     - 2 slots x 80 in the fullest RAM
-     - 256
-     - ``W`` = 2,048
+   * - pixel lines, ``WINDOW`` 3
+     - 4 x 1,280 + 32 = 5,152 positions
+     - 12,288
+     - ``W`` = 3,064
+   * - pixel lines, ``WINDOW`` 5
+     - 6 x 1,280 + 32 = 7,712 positions
+     - 12,288
+     - ``W`` = 2,042
    * - pixel lines, ``WINDOW`` 7
-     - 3 slots x 80 = 240 in RAM 0
-     - 256
-     - ``W`` = 1,360
+     - 8 x 1,280 + 32 = 10,272 positions
+     - 12,288
+     - ``W`` = 1,532
    * - score lines
      - 256 in RAMs 0 and 1, 2 x 64 in RAM 2
      - 256
@@ -401,23 +521,87 @@ other size is refused.
      - 256
      - ``H`` = 816 at ``W`` = 1,280
 
+Acceptance unit
+---------------
+
+``accept_unit`` contains the list builder and walk fetch (``accept_lists``),
+the disc engine (``accept_disc``) and the output stage (``accept_output``).
+Every flop of the four modules is on the unit's gated clock, and its six SRAMs
+are on the free clock.
+
+List building
+~~~~~~~~~~~~~
+
+``cand_ready`` is high from the frame start until ``flush_done``, whenever the
+builder can take a candidate. A candidate is written at the next append index.
+For an empty list the candidate word and the head and tail word are written
+in the cycle after the transfer, so it takes 2 cycles. For a non-empty list
+the builder writes the candidate word and reads the head and tail word, then
+reads the old tail word, holds it for a cycle and writes it back with the new
+``next`` together with the new tail, which takes 5 cycles. The next transfer
+overlaps the last of them.
+
+Walk sequencing
+~~~~~~~~~~~~~~~
+
+The walk starts after ``flush_done``, the append of the last candidate, a
+complete and marked tracked set, and the half-width table of the disc. A
+registered priority encoder over the 256 non-empty flags gives the highest
+code. Its flag is cleared when the list is taken, its head and tail word is
+read, and the candidate words are then read by following ``next`` up to the
+tail. Every candidate enters a queue of three entries together with the
+address of its grid word.
+
+The walk starts a grid read for the head of the queue and decides in the next
+cycle, so a rejected candidate takes 2 cycles. The read data, the 64-to-1 bit
+select (then 4-to-1 by ``y[3:2]``) and the accept decision are one cycle. No
+read starts while a disc is being marked, while a word waits at the
+feature port and another is held, or when the budget is used up.
+
+Disc engine
+~~~~~~~~~~~
+
+At frame start the engine builds a table of the half widths
+``floor(sqrt(R^2 - j^2))`` for ``j`` = 0 to ``R``, which takes ``2R + 2``
+cycles and at most 128. A disc covers the grid words of four grid rows at a
+time, group by group and word by word. Each word is read and written back in
+the next cycle as the read data OR the mask of the disc's squares in it. The
+mask is built from registers while the read is in flight, so an OR is the only
+logic between the macro output and its write data. A disc takes 2 cycles a
+word and 3 cycles of fill. The last feature of the budget marks no disc,
+because the walk ends there. Tracked words are marked by the same engine.
+
+Output
+~~~~~~
+
+Each decision stores its candidate into the free one of two slots, and an
+accept only flips the slot pointer. The output holds the last accepted
+feature back. The held word goes to the feature port when the next feature is
+accepted, or with ``last`` set when the walk ends. A frame with no accepted
+feature sends the empty-frame word when the walk ends. ``feat_ready`` reaches
+only the port register and the last-word flag, not the walk.
+
 Frame sequencing
 ----------------
 
-A pixel with ``pix_sof`` starts a frame. At that transfer the block loads the
-applied configuration (threshold, distance, budget, ``W``, ``H``) from the
-core's loaded copy, takes the frame's camera from ``pix_cam`` and counts
-pixels from (0, 0). The configuration and camera stay fixed until the frame's
-walk has ended, so later commits never change a frame in progress.
-``pix_ready`` is high while the block waits for a frame or is inside one, and
-it takes one pixel a cycle.
+A pixel with ``pix_sof`` starts a frame. The block takes the frame's camera
+from ``pix_cam``, counts pixels from (0, 0) and applies the configuration
+(threshold, distance, budget, ``W``, ``H``) of the core's loaded copy. The
+copy applied is the one that stands after the clock edge that takes the
+``pix_sof`` pixel, so a copy loaded at that edge or before applies to the
+frame, and a copy loaded at a later edge applies from the next frame. The
+configuration and camera stay fixed until the frame's walk has ended, so later
+commits never change a frame in progress. ``pix_ready`` is high while the
+block waits for a frame or is inside one, and it takes one pixel a cycle.
 
-The tracked set of the frame is taken from the cycle after the ``pix_sof``
-transfer. A set is the words up to and including one with ``trk_last``, and its
-camera is the ``trk_cam`` of its first word. A set of the frame's camera is
-marked into the grid while the frame streams in and completes the frame's set.
-``trk_ready`` drops while a disc is marked and stays low from the end of the
-frame's set until the next frame starts.
+The frame's tracked set is taken from a few cycles after the ``pix_sof``
+transfer (the cycle counts are in ``doc/interface.rst``, Transfers). A set is
+the words up to and including one with ``trk_last``, and its camera is the
+``trk_cam`` of its first word. A set of the frame's camera is marked into the
+grid while the frame streams in and completes the frame's set. The port holds
+each taken word in a register, and ``trk_ready`` is low from the word's
+transfer until the word has been checked, while the word's disc is marked, and
+from the end of the frame's set until the next frame starts.
 
 The frame ends at its last pixel, which is the pixel with ``pix_eof`` or the
 counted pixel ``(W - 1, H - 1)``, whichever comes first. From that pixel a
@@ -499,17 +683,19 @@ cycle wins. The ring drops ``clear_req[k]`` on synchronized
 ``clear_ack[k] = 1``, and the core drops ``clear_ack[k]`` on synchronized
 ``clear_req[k] = 0``. A clearing write that finds ``clear_req[k]`` or its
 synchronized acknowledge high is held in a pending bit and starts a new request
-when both are low. ``refused_size`` lives in the ring and is cleared at once by
-bit 2.
+when both are low. Further clearing writes in that time join the held one.
+``refused_size`` lives in the ring and is cleared at once by bit 2.
 
 Resets
 ------
 
 Each reset pin is held low for at least four cycles of its clock. It drives a
-``reset_sync`` in its own domain, and every flop that needs a reset takes the
-synchronized level synchronously. While a domain is in reset, and until its
-logic can take data, its input ports are not ready and its outputs are not
-valid.
+``reset_sync`` of two flops in its own domain, and every flop that needs a
+reset takes the synchronized level synchronously. While a domain is in reset,
+and until its logic can take data, its input ports are not ready and its
+outputs are not valid. The ready and valid outputs are flops, so they fall one
+edge after the synchronized reset rises, and traffic taken just before may be
+lost (``doc/interface.rst``, Transfers).
 
 .. list-table::
    :header-rows: 1
@@ -522,12 +708,17 @@ valid.
        the middle never sends its last word. Frame counters, the core status
        flags, ``acknowledge`` and ``clear_ack`` return to 0, ``need`` rises
        and the loaded copy takes the reset values. The four grid RAMs are
-       cleared (256 cycles). ``pix_ready`` rises when the clear is done and a
-       copy is loaded. Every pixel up to the next ``pix_sof`` is taken and
-       discarded. The ring keeps running. An open transfer is completed after
-       the reset with the frozen copy, and otherwise the raised ``need`` makes
-       the ring send its committed set, so the core always gets one intact
-       copy. An open clear request completes after the reset.
+       cleared in 256 cycles, and the back end is ready 257 cycles after the
+       synchronized reset ends. ``pix_ready`` rises in the cycle after, when a
+       copy is loaded, which is about 260 cycles after the pin rises. Every
+       pixel up to the next ``pix_sof`` is taken and discarded. A tracked set
+       cut by the reset is not resumed. Its remaining words are taken as a set
+       at the next frame, and the camera of that set is the ``trk_cam`` of its
+       first remaining word. The ring keeps running. An open transfer is
+       completed after the reset with the frozen copy, and otherwise the
+       raised ``need`` makes the ring send its committed set, so the core
+       always gets one intact copy. An open clear request completes after the
+       reset.
    * - ring reset alone
      - The node discards bytes until one with ``first`` set, so a packet cut
        by the reset is dropped. The byte registers and the committed set take
@@ -580,6 +771,11 @@ Error cases
      - ``camera_mismatch``
      - taken whole through its ``trk_last``, marks nothing, and the frame
        waits for another set
+   * - rest of a tracked set cut by a core reset
+     - ``camera_mismatch`` if its camera is not the frame's
+     - taken at the next frame as a set whose camera is that of its first
+       remaining word, so it is dropped if that camera is another, and
+       stands as the frame's set otherwise
    * - tracked word outside the frame
      - none
      - marks nothing
@@ -615,7 +811,8 @@ the RTL. All ``clk_ring`` flops sit at one end of one chain with a single hop
 to ``clk_core`` flops. No chain ends on the first stage of a synchronizer. In
 ``shift`` mode the tester drives both clock pins with one 100 MHz clock, the
 constraints define both clocks at 10 ns without clock groups, and the one
-crossing hop is repaired for hold.
+crossing hop is repaired for hold with 150 ps of extra margin for the skew
+between the two clock pins.
 
 Floorplan
 ---------
@@ -652,7 +849,9 @@ utilization over the core area, counting standard cells and macros.
 A 4:1 strip of 43,122 um2 is 103.8 x 415.3 um. On the placement grid
 (0.054 um sites, 0.27 um rows) the core is 1,926 sites by 1,538 rows,
 104.004 x 415.26 um, which gives 51.9% with the estimate. The outline is fixed
-at RTL freeze from the synthesized cell area by the same steps.
+at RTL freeze from the synthesized cell area by the same steps. The synthesis
+of the main flow at ``WINDOW`` 3 gave 52,790 cells, of which 8,820 are flops
+(run record R01).
 
 Macros stand in two columns along the long edges. Every macro has its pins along
 one long side, on M4. Within a column the macros abut, with a 2 um keep-out on
