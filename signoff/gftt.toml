@@ -41,6 +41,27 @@ sdc = ["flow/sdc/gftt_func.sdc"]
 name = "shift"
 sdc = ["flow/sdc/gftt_shift.sdc"]
 
+# clock, reset and scan pins in the functional mode, driven like the other pins
+[[timing.port]]
+name = "clk_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1005,10 +1005,10 @@ module gftt_tb;
           wait_transfer();
         end
         8: begin
-          write_registers({settings[55:48], settings[47:40] + 8'd7, settings[39:0]});
+          write_registers({settings[55:29], 8'd1, settings[20:0]});
           ring_lock();
           ring_post(1'b1, NODE, REG_COMMIT, 8'h00);
-          ring_post(1'b1, NODE, 0, settings[47:40]);
+          ring_post(1'b1, NODE, 3, settings[28:21]);
           ring_post(1'b1, NODE, REG_COMMIT, 8'h00);
           ring_settle();
           ring_unlock();
@@ -1030,6 +1030,23 @@ module gftt_tb;
           ring_write(REG_STATUS, 8'h04);
           ring_check(REG_STATUS, 8'h00, "after the clears");
           ring_check(REG_COMMIT, 8'h00, "after refused commits");
+        end
+        12: begin
+          configure(settings);
+          @(negedge clk_core);
+          rst_core_n <= 1'b0;
+          write_registers({settings[55:29], 8'd1, settings[20:0]});
+          ring_write(REG_COMMIT, 8'h00);
+          repeat (8) @(negedge clk_ring);
+          ring_check(REG_COMMIT, 8'h01, "commit behind the open transfer");
+          @(negedge clk_core);
+          core_resets++;
+          rst_core_n <= 1'b1;
+          // the core loads the frozen copy within two ring cycles, and the ring reset then
+          // drops the newer commit before its own transfer can start
+          ring_reset_pulse();
+          repeat (8) @(negedge clk_ring);
+          ring_check(REG_COMMIT, 8'h00, "after the ring reset");
         end
         default: configure(settings);
       endcase

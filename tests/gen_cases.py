@@ -525,6 +525,14 @@ def contrast():
             for x, y in [(x0, 20), (x0 + 23, 20), (x0, 43), (x0 + 23, 43)]:
                 assert (lambdas[y - 2:y + 3, x - 2:x + 3] > 0xFFFF).sum() > 1, (x, y)
         frames.append(item)
+
+    # a small patch whose left maximum has code 161, one step from 162, so its score must be exact
+    patch = [[96, 15, 119], [115, 130, 151], [227, 77, 207]]
+    rects = [(100 + column, 30 + row, 101 + column, 31 + row, level - 100, 0)
+             for row, levels in enumerate(patch) for column, level in enumerate(levels)]
+    item = frame(cfg, 2, background=100, rects=rects)
+    assert features_of(item) == [(100, 31, 161)], features_of(item)
+    frames.append(item)
     return frames
 
 
