@@ -279,6 +279,22 @@ proc driven_loads {net} {
   }
   return $loads
 }
+proc data_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend loads {*}[data_loads [$output getNet]]
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
 proc driving_port {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -379,8 +395,9 @@ foreach bterm [$block getBTerms] {
     }
     set next [lindex $chain [expr {$i + 1}]]
     set reaches 0
-    foreach load [driven_loads [[$inst findITerm QN] getNet]] {
-      if {![string match *dbBTerm* $load] && [$load getInst] eq $next && [[$load getMTerm] getName] eq "D"} {
+    # SDFH has only QN, so the second stage's D may sit behind an inverter
+    foreach load [data_loads [[$inst findITerm QN] getNet]] {
+      if {[$load getInst] eq $next && [[$load getMTerm] getName] eq "D"} {
         set reaches 1
       }
     }

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at SS (0.63 V, 100 C)
+with 5% derates and the specification's uncertainty; before the clock tree
+they use ideal clocks and placement parasitics. Area is the standard-cell
+area (macros 14,163 um2 apart) as reported by the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS, ps
+     - TNS, ps
+     - hold, ps
+     - overflow
+     - DRC
+     - cells, area
+     - record
+   * - R01
+     - 658d8f6
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 61,687 (WINDOW 5), 53,245 (WINDOW 3)
+     - r01_trial_synthesis.rst
+   * - R02
+     - 178c7f2
+     - global placement (WINDOW 5)
+     - -31.3
+     - -114
+     - not timed
+     - n/a
+     - n/a
+     - 9,292 um2
+     - r02_placement_stall.rst
+   * - R03
+     - 9492720
+     - detailed placement, scan stitched
+     - +27.5
+     - 0
+     - -3.1 (ideal clocks)
+     - n/a
+     - n/a
+     - 52,790 synthesized, 21,846 um2 with macros, 52.2%
+     - r03_first_placement.rst
