@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 read_sdc $flow_dir/sdc/gftt_func.sdc
 
 # scan chains
-source $flow_dir/scan_stitch.tcl
 unset_dont_touch [get_nets scan_en]
+source $flow_dir/scan_stitch.tcl
 write_db $build_dir/3_2_scan.odb
 
 # electrical repair and legalization

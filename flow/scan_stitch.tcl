@@ -170,21 +170,17 @@ if {[llength $queue]} {
   error "[unit_size $queue] flops left outside the chains"
 }
 
-# scan ports by location, west to east
-proc ports_by_x {pattern} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      set box [$bterm getBBox]
-      lappend found [list [$box xMin] $bterm]
+# scan ports: chain k runs from scan_in[k] to scan_out[k]
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach {list name} [list scan_inputs "scan_in\[$chain\]" scan_outputs "scan_out\[$chain\]"] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "no port $name"
     }
+    lappend $list $bterm
   }
-  lmap item [lsort -integer -index 0 $found] { lindex $item 1 }
-}
-set scan_inputs [ports_by_x {scan_in\[*}]
-set scan_outputs [ports_by_x {scan_out\[*}]
-if {[llength $scan_inputs] != $chain_count || [llength $scan_outputs] != $chain_count} {
-  error "expected $chain_count scan_in and scan_out ports"
 }
 set enable [[$block findBTerm scan_en] getNet]
 if {$enable eq "NULL"} {
@@ -249,7 +245,7 @@ while {$changed} {
     if {!$used} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isSignal]} {
+        if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
           $iterm disconnect
           if {[$net getITermCount] == 0 && ![llength [$net getBTerms]]} {
             odb::dbNet_destroy $net
