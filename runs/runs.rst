@@ -40,7 +40,7 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - 9,292 um2
      - r02_placement_stall.rst
    * - R03
-     - 9492720
+     - eedcfa5
      - detailed placement, scan stitched
      - +27.5
      - 0
