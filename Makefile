@@ -30,7 +30,7 @@ SDC_FILES = flow/sdc/gftt_func.sdc flow/sdc/gftt_shift.sdc
 COMMON = flow/common.tcl flow/corners.tcl
 
 .PHONY: all help lib synth floorplan pdn global place cts route eco finish views \
-        bench signoff ci-flow check-floorplan check-skew check-cells clean FORCE
+        bench picture signoff ci-flow check-floorplan check-skew check-cells clean FORCE
 
 all: finish
 
@@ -102,6 +102,14 @@ check-floorplan: $(PNR_BUILD)/3_place.odb
 
 check-skew: $(PNR_BUILD)/4_cts.odb
 	$(OPENROAD) flow/check_skew.tcl
+
+# layout picture of a stage's database, drawn by KLayout from a DEF
+PICTURE_ODB ?= $(PNR_BUILD)/3_place.odb
+PICTURE_PNG ?= build/picture/layout.png
+picture:
+	@mkdir -p build/picture
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/picture.def $(OPENROAD) flow/picture.tcl
+	PICTURE_DEF=build/picture/picture.def PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r flow/picture.py
 
 bench:
 	signoff run signoff/gftt.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench

@@ -28,3 +28,11 @@ The setup slack of +27.5 ps meets the aim for this stage (no worse than
 on the synthesized netlist and on every database of the run, and the
 floorplan check passed (utilization 52.00% of the synthesized netlist, pin
 sides and layers, macro orientation, eight chains of 1,102 or 1,103 flops).
+
+.. image:: r03_place.png
+   :width: 150
+
+The picture (``make picture``) shows the west column of pixel-line and
+score-line memories, the east column with the candidate store at the south,
+the tracker pin gap, the grid and heads-and-tails memories, the heap memory
+in the channel, and the standard cells' density in the channel between them.
