@@ -27,10 +27,10 @@ endef
 
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SDC_FILES = flow/sdc/gftt_func.sdc flow/sdc/gftt_shift.sdc
-COMMON = flow/common.tcl flow/corners.tcl
+COMMON = flow/common.tcl $(wildcard flow/corners.tcl)
 
 .PHONY: all help lib synth floorplan pdn global place cts route eco finish views \
-        bench picture signoff ci-flow check-floorplan check-skew check-cells clean FORCE
+        bench picture signoff ci-flow check-floorplan check-skew check-cells check-scan check-xprop check-vt clean FORCE
 
 all: finish
 
@@ -99,6 +99,19 @@ check-cells:
 
 check-floorplan: $(PNR_BUILD)/3_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
+
+# scan shift through every chain, on a stitched database
+SCAN_ODB ?= $(PNR_BUILD)/3_place.odb
+check-scan: $(SCAN_ODB)
+	SCAN_BUILD_DIR=$(abspath $(PNR_BUILD))/scan_shift tests/scan_shift/run.sh $(SCAN_ODB) $(PNR_BUILD)/scan_chains.txt
+
+# four-state start-up of the synthesized netlist
+check-xprop: $(SYNTH_NETLIST)
+	XPROP_BUILD_DIR=$(abspath $(SYNTH_BUILD))/xprop tests/xprop/run.sh $(SYNTH_NETLIST)
+
+VT_ODB ?= $(PNR_BUILD)/3_place.odb
+check-vt: $(VT_ODB)
+	VT_DATABASE=$(VT_ODB) $(OPENROAD) flow/check_vt.tcl
 
 check-skew: $(PNR_BUILD)/4_cts.odb
 	$(OPENROAD) flow/check_skew.tcl

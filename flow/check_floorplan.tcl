@@ -263,7 +263,8 @@ proc driven_loads {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    # a chain reaches its port through buffers and the gate that holds scan_out low outside shift
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]} {
       set output [$inst findITerm Y]
       if {[$output getNet] ne "NULL"} {
         lappend loads {*}[driven_loads [$output getNet]]

@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set db [ord::get_db]
 set chain_count 8
 
 # scan flops and their clock pins
@@ -219,7 +220,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$old ne "NULL" && ![llength [$old getBTerms]]} {
     odb::dbNet_destroy $old
   }
-  $scan_out connect $previous
+
+  # the chain's last flop has no reset, so the port is held low outside shift as in the RTL
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain"]
+  [pin $gate A] connect $previous
+  [pin $gate B] connect $enable
+  set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [pin $gate Y] connect $port_net
+  $scan_out connect $port_net
+  set port_box [$scan_out getBBox]
+  $gate setLocation [$port_box xMin] [expr {[$port_box yMin] + 1000}]
+  $gate setPlacementStatus PLACED
   puts $chain_file "[$scan_in getName] [$scan_out getName] [llength $members($chain)] [lmap inst $members($chain) {$inst getName}]"
   puts [format "scan: chain %d %s -> %s, %d flops%s" $chain [$scan_in getName] [$scan_out getName] \
     [llength $members($chain)] [expr {$chain == $ring_chain ? ", $ring_size clk_ring flops first" : ""}]]

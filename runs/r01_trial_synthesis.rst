@@ -39,3 +39,8 @@ and 70.6% RVT.
 
 Not checked here: timing beyond the unplaced estimate, and run-to-run
 repeatability of synthesis.
+
+After the logarithmic code was removed from the score unit (the suppression
+unit derives it), synthesis gave 52,959 cells, 8,820 flops, 21,504 um2 and
+11.1% SLVT. ABC's mapping moves the count by a few hundred cells between such
+runs.

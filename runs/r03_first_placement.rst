@@ -1,7 +1,7 @@
 R03: first placement of the full design at 1,176 ps
 ===================================================
 
-Synthesis of WINDOW 3 (52,790 cells, 8,820 scan flops, 11.2% SLVT) was
+Synthesis of WINDOW 3 (52,959 cells, 8,820 scan flops, 11.1% SLVT) was
 floorplanned from 52% utilization into a core of 102.33 x 409.05 um (aspect
 3.997), with the two macro columns, the heap beside the suppression logic and
 the pins on their edges. Timing-driven global placement, stitching into eight

@@ -47,5 +47,5 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - -3.1 (ideal clocks)
      - n/a
      - n/a
-     - 52,790 synthesized, 21,846 um2 with macros, 52.2%
+     - 52,959 synthesized, 21,846 um2 with macros, 52.2%
      - r03_first_placement.rst

@@ -1,0 +1,36 @@
+// clock gate, enable latched while the clock is low
+`define SCAN_CLOCK_GATE(name) \
+module name (input CLK, input ENA, input SE, output GCLK); \
+  reg enable_latched; \
+  always_latch if (!CLK) enable_latched = ENA | SE; \
+  assign GCLK = CLK & enable_latched; \
+endmodule
+
+`define SCAN_PHYSICAL(name) \
+module name; \
+endmodule
+
+`define SCAN_FLAVORS(macro, cell) \
+`macro(cell``_ASAP7_75t_R) \
+`macro(cell``_ASAP7_75t_L) \
+`macro(cell``_ASAP7_75t_SL)
+
+`SCAN_FLAVORS(SCAN_CLOCK_GATE, ICGx1)
+`SCAN_FLAVORS(SCAN_CLOCK_GATE, ICGx2)
+`SCAN_FLAVORS(SCAN_CLOCK_GATE, ICGx3)
+`SCAN_FLAVORS(SCAN_CLOCK_GATE, ICGx4)
+`SCAN_FLAVORS(SCAN_CLOCK_GATE, ICGx4DC)
+`SCAN_FLAVORS(SCAN_CLOCK_GATE, ICGx5)
+`SCAN_FLAVORS(SCAN_CLOCK_GATE, ICGx8DC)
+
+// fill, decap and tap cells
+`SCAN_FLAVORS(SCAN_PHYSICAL, TAPCELL)
+`SCAN_FLAVORS(SCAN_PHYSICAL, TAPCELL_WITH_FILLER)
+`SCAN_FLAVORS(SCAN_PHYSICAL, FILLER)
+`SCAN_FLAVORS(SCAN_PHYSICAL, FILLERxp5)
+`SCAN_FLAVORS(SCAN_PHYSICAL, DECAPx1)
+`SCAN_FLAVORS(SCAN_PHYSICAL, DECAPx2)
+`SCAN_FLAVORS(SCAN_PHYSICAL, DECAPx2b)
+`SCAN_FLAVORS(SCAN_PHYSICAL, DECAPx4)
+`SCAN_FLAVORS(SCAN_PHYSICAL, DECAPx6)
+`SCAN_FLAVORS(SCAN_PHYSICAL, DECAPx10)

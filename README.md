@@ -15,8 +15,8 @@ Figures come from commit 2058733 unless a row names another run; runs are record
 | core clock, setup at SS | 1,176 ps, 35 ps uncertainty, 5% derate | +27.5 ps after placement (ideal clocks) | R03 | placement only |
 | hold at SS and FF | 10 ps uncertainty | not yet timed after a clock tree | | open |
 | pixel cycles, four-camera 192x64 workload | at least 95% | 98.13% | bench `+test=workload` | met on RTL |
-| size | about 50,000 cells, WINDOW 3 to 7 | 52,790 cells at WINDOW 3 | R01 | met |
-| SLVT share | at most 32% of cells | 11.2% after synthesis | R01 | synthesis only |
+| size | about 50,000 cells, WINDOW 3 to 7 | 52,959 cells at WINDOW 3 | R01, R03 | met |
+| SLVT share | at most 32% of cells | 6.7% of placed cells (`make check-vt`) | R03 | placement only |
 | utilization of the synthesized netlist | 52% | 52.00% | R03 | met |
 | outline | 4:1 strip | 102.33 x 409.05 um (3.997) | R03 | met |
 | scan | eight chains balanced within one flop | 1,102 or 1,103 flops | R03 | met |
