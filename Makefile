@@ -29,7 +29,7 @@ RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SDC_FILES = flow/sdc/gftt_func.sdc flow/sdc/gftt_shift.sdc
 COMMON = flow/common.tcl $(wildcard flow/corners.tcl)
 
-.PHONY: all help lib synth floorplan pdn global place cts route eco finish views \
+.PHONY: all help lib synth floorplan pdn global place cts groute route eco finish views \
         bench picture signoff ci-flow check-floorplan check-skew check-cells check-scan check-xprop check-vt clean FORCE
 
 all: finish
@@ -69,10 +69,15 @@ $(HASH_DIR)/cts.sha: $(PNR_BUILD)/3_place.odb FORCE
 $(PNR_BUILD)/4_cts.odb: $(HASH_DIR)/cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_BUILD)/logs/4_cts.log
 
-$(HASH_DIR)/route.sha: $(PNR_BUILD)/4_cts.odb FORCE
-	$(call content_stamp,$(PNR_BUILD)/4_cts.odb flow/route.tcl $(SDC_FILES) $(COMMON))
+$(HASH_DIR)/groute.sha: $(PNR_BUILD)/4_cts.odb FORCE
+	$(call content_stamp,$(PNR_BUILD)/4_cts.odb flow/route_global.tcl $(SDC_FILES) $(COMMON))
+$(PNR_BUILD)/5_1_global.odb: $(HASH_DIR)/groute.sha
+	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(PNR_BUILD)/logs/5_1_global.log
+
+$(HASH_DIR)/route.sha: $(PNR_BUILD)/5_1_global.odb FORCE
+	$(call content_stamp,$(PNR_BUILD)/5_1_global.odb flow/route_detail.tcl $(SDC_FILES) $(COMMON))
 $(PNR_BUILD)/5_route.odb: $(HASH_DIR)/route.sha
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(PNR_BUILD)/logs/5_route.log
+	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(PNR_BUILD)/logs/5_route.log
 
 $(HASH_DIR)/eco.sha: $(PNR_BUILD)/5_route.odb FORCE
 	$(call content_stamp,$(PNR_BUILD)/5_route.odb flow/eco.tcl $(SDC_FILES) $(COMMON))
@@ -81,17 +86,18 @@ $(PNR_BUILD)/6_eco.odb: $(HASH_DIR)/eco.sha
 
 $(HASH_DIR)/finish.sha: $(PNR_BUILD)/6_eco.odb FORCE
 	$(call content_stamp,$(PNR_BUILD)/6_eco.odb flow/finish.tcl $(SDC_FILES) $(COMMON))
-$(PNR_BUILD)/7_final.odb: $(HASH_DIR)/finish.sha
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR_BUILD)/logs/7_finish.log
+$(PNR_BUILD)/6_final.odb: $(HASH_DIR)/finish.sha
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR_BUILD)/logs/6_final.log
 
 floorplan: $(PNR_BUILD)/1_floorplan.odb
 global: $(PNR_BUILD)/3_1_global.odb
 pdn: $(PNR_BUILD)/2_pdn.odb
 place: $(PNR_BUILD)/3_place.odb
 cts: $(PNR_BUILD)/4_cts.odb
+groute: $(PNR_BUILD)/5_1_global.odb
 route: $(PNR_BUILD)/5_route.odb
 eco: $(PNR_BUILD)/6_eco.odb
-finish views: $(PNR_BUILD)/7_final.odb
+finish views: $(PNR_BUILD)/6_final.odb
 
 check-cells:
 	python3 flow/check_cells.py --macros 'fakeram*' $(LIB_BUILD)/approved.txt \

@@ -1,0 +1,82 @@
+read_db [file join [expr {[info exists ::env(PNR_BUILD_DIR)] ? $::env(PNR_BUILD_DIR) : "build/pnr"}] 5_route.odb]
+set both_corners 1
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+read_sdc $flow_dir/sdc/gftt_func.sdc
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+# parasitics of the routed layout
+# extraction drops the router's patches, so they come from the route stage's own session
+read_spef -corner SS $build_dir/5_route.spef
+read_spef -corner FF $build_dir/5_route.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/6_eco_before.rpt
+
+# repair
+# every cell is locked first, so that only new and resized cells move in legalization
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 15
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# reroute what moved
+# the wires of every net on a new or resized cell are taken up, so that the router connects the new pins
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
+if {[llength $changed]} {
+  detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $build_dir/6_eco_antenna.rpt
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+write_db $build_dir/6_eco.odb
+
+# result on fresh parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+read_spef -corner SS $build_dir/6_eco.spef
+read_spef -corner FF $build_dir/6_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/6_eco_after.rpt
