@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 read_sdc $flow_dir/sdc/gftt_func.sdc
 unset_case_analysis [get_ports scan_en]
+
+# the chain hop from the last clk_ring flop to the first clk_core flop needs the shift mode's 150 ps of hold
+# margin for skew between the clock pins; the functional constraints cut hold between the clocks, so the flow
+# times that hop here, while the functional crossings, which all end on D pins, stay cut
+unset_path_exceptions -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_pins -hierarchical */D]
+set_clock_uncertainty -hold 160 -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set block [ord::get_db_block]
 
 # parasitics of the routed layout

@@ -49,3 +49,23 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - n/a
      - 52,959 synthesized, 21,846 um2 with macros, 52.2%
      - r03_first_placement.rst
+   * - R04
+     - bc26d53
+     - clock tree, setup and hold repair
+     - +3.7
+     - 0
+     - +11.6
+     - n/a
+     - n/a
+     - 22,689 um2, 7,023 hold buffers; skew 88.3 ps at SS
+     - r04_clock_tree.rst
+   * - R05
+     - bc26d53
+     - global route and repair
+     - +12.1 (scan_en at 0)
+     - 0
+     - +15.0
+     - 0
+     - n/a
+     - 459,250 um of wire
+     - r05_global_route.rst
