@@ -119,8 +119,9 @@ VT_ODB ?= $(PNR_BUILD)/3_place.odb
 check-vt: $(VT_ODB)
 	VT_DATABASE=$(VT_ODB) $(OPENROAD) flow/check_vt.tcl
 
-check-skew: $(PNR_BUILD)/4_cts.odb
-	$(OPENROAD) flow/check_skew.tcl
+SKEW_ODB ?= $(PNR_BUILD)/4_cts.odb
+check-skew: $(SKEW_ODB)
+	SKEW_DATABASE=$(SKEW_ODB) $(OPENROAD) flow/check_skew.tcl
 
 # layout picture of a stage's database, drawn by KLayout from a DEF
 PICTURE_ODB ?= $(PNR_BUILD)/3_place.odb
@@ -133,8 +134,17 @@ picture:
 bench:
 	signoff run signoff/gftt.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-signoff: finish check-cells check-skew
-	signoff run signoff/gftt.toml --out $(SIGNOFF_OUT)/gftt
+# the whole sign-off: every stage, the project's own checks on the final database, then the command;
+# every check runs even when an earlier one fails
+FINAL_ODB = $(PNR_BUILD)/6_final.odb
+signoff: finish
+	@failed=0; \
+	for check in check-cells check-floorplan "check-skew SKEW_ODB=$(FINAL_ODB)" "check-vt VT_ODB=$(FINAL_ODB)" \
+	             "check-scan SCAN_ODB=$(FINAL_ODB)" check-xprop; do \
+	  $(MAKE) $$check || { echo "FAILED: $$check"; failed=1; }; \
+	done; \
+	signoff run signoff/gftt.toml --out $(SIGNOFF_OUT)/gftt || failed=1; \
+	exit $$failed
 
 clean:
 	rm -rf $(PNR_BUILD) $(SYNTH_BUILD) $(SIGNOFF_OUT)

@@ -241,6 +241,59 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
+# latency balance
+# the gate copies add their own delay to the tensor, score and acceptance registers, and the tree builder does not
+# balance them against the free branches; every leaf net whose registers arrive well before the mean at SS gets
+# one more buffer at its root, which pulls the early end of the spread (the north line buffer and the pixel port) in
+proc late_arrival {pin} {
+  set vertex [lindex [sta::Pin_vertices $pin] 0]
+  set late ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ SS \S+ clk_core \^ \(clock prop\)} [$path tag]]} {
+      set late [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $late
+}
+set leaf_times {}
+set all_times {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match SDFH* [get_name [[$pin instance] cell]]]} continue
+  set arrival [late_arrival $pin]
+  if {$arrival eq ""} continue
+  dict lappend leaf_times [get_full_name [get_nets -of_objects $pin]] $arrival
+  lappend all_times $arrival
+}
+set mean [expr {[::tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+set balance_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set balanced 0
+dict for {name times} $leaf_times {
+  set leaf_mean [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {$leaf_mean > $mean - 30.0} continue
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set buffer [odb::dbInst_create $block $balance_buffer clock_balance_$balanced]
+  set load_net [clock_net ${name}_balanced]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $load_net
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  incr balanced
+}
+puts [format "clock: %d leaf nets more than 30 ps before the mean of %.1f ps got a balancing buffer" $balanced $mean]
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin 0

@@ -256,8 +256,10 @@ module gftt_tb;
   logic ring_sync_1 = 1'b1;
   logic ring_sync_2 = 1'b1;
   logic ring_reset_before = 1'b0;
-  bit   core_started = 1'b0;
-  bit   ring_started = 1'b0;
+  bit   core_armed = 1'b0;
+  bit   ring_armed = 1'b0;
+  int   core_pin_low = 0;
+  int   ring_pin_low = 0;
   int   core_cycle = 0;
   int   cycles_out_of_reset = 0;
 
@@ -300,6 +302,12 @@ module gftt_tb;
                      value[47:32], value[31], value[30:29], value[28:21], value[20:11], value[10:0]);
   endfunction
 
+  // offers not yet taken
+  bit          feat_waiting = 1'b0;
+  logic [47:0] feat_offered = '0;
+  bit          ring_waiting = 1'b0;
+  logic [8:0]  ring_offered = '0;
+
   // core port monitor
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
@@ -307,42 +315,60 @@ module gftt_tb;
     core_sync_2 <= core_sync_1;
     core_reset_before <= !core_sync_2;
     if (!core_sync_2) begin
-      core_started = 1'b1;
       cycles_out_of_reset = 0;
     end else begin
       cycles_out_of_reset++;
     end
 
-    if (core_started && core_sync_2) begin
+    if (rst_core_n === 1'b1) begin
+      if (core_pin_low > 0 && core_pin_low < 4) begin
+        fail($sformatf("rst_core_n was low for only %0d cycles", core_pin_low));
+      end
+      core_pin_low = 0;
+    end else begin
+      core_pin_low++;
+    end
+
+    // flops start at random, so outputs count only once the first reset has acted
+    if (core_reset_before) begin
+      core_armed = 1'b1;
+    end
+
+    if (core_armed) begin
       if ($isunknown(pix_ready) || $isunknown(trk_ready) || $isunknown(feat_valid)) begin
         fail("pix_ready, trk_ready or feat_valid is unknown");
       end
       if (feat_valid === 1'b1 && $isunknown(feat_data)) begin
         fail("feat_data is unknown while feat_valid is high");
       end
-    end
-
-    // outputs during and just after a core reset
-    if (core_reset_before && (pix_ready !== 1'b0 || trk_ready !== 1'b0 || feat_valid !== 1'b0)) begin
-      fail("pix_ready, trk_ready or feat_valid is high while the core is in reset");
-    end
-    if (core_started && core_sync_2 && cycles_out_of_reset <= GRID_CLEAR_CYCLES && pix_ready === 1'b1) begin
-      fail($sformatf("pix_ready rose %0d cycles after a core reset, before the grid can be clear", cycles_out_of_reset));
-    end
-
-    if (!core_sync_2) begin
-      frame_state = OUTSIDE;
-      set_open = 1'b0;
-      set_first = 1'b1;
-    end else begin
-
-      // sequencing rules
-      if (frame_state == BARRIER && pix_ready === 1'b1) begin
-        fail($sformatf("pix_ready is high during the frame barrier of record %0d", frame_record));
+      if (feat_waiting && !core_reset_before && (feat_valid !== 1'b1 || feat_data !== feat_offered)) begin
+        fail($sformatf("feature word %h was withdrawn or changed before its transfer", feat_offered));
       end
-      if (trk_ready === 1'b1 && !set_open) begin
-        fail("trk_ready is high outside the window from a frame's first pixel to its tracked set's trk_last");
+      feat_waiting = feat_valid === 1'b1 && feat_ready !== 1'b1;
+      feat_offered = feat_data;
+
+      // outputs during and just after a core reset
+      if (core_reset_before) begin
+        if (pix_ready !== 1'b0 || trk_ready !== 1'b0 || feat_valid !== 1'b0) begin
+          fail("pix_ready, trk_ready or feat_valid is high while the core is in reset");
+        end
+      end else begin
+
+        // sequencing rules, also in the two cycles before a new reset acts
+        if (frame_state == BARRIER && pix_ready === 1'b1) begin
+          fail($sformatf("pix_ready is high during the frame barrier of record %0d", frame_record));
+        end
+        if (trk_ready === 1'b1 && !set_open) begin
+          fail("trk_ready is high outside the window from a frame's first pixel to its tracked set's trk_last");
+        end
       end
+      if (core_sync_2 && cycles_out_of_reset <= GRID_CLEAR_CYCLES && pix_ready === 1'b1) begin
+        fail($sformatf("pix_ready rose %0d cycles after a core reset, before the grid can be clear", cycles_out_of_reset));
+      end
+    end
+
+    // a transfer at the edge where the reset acts is lost
+    if (core_armed && core_sync_2) begin
 
       // pixel transfers
       if (pix_valid && pix_ready === 1'b1) begin
@@ -393,7 +419,7 @@ module gftt_tb;
     end
 
     // feature transfers
-    if (feat_valid === 1'b1 && feat_ready) begin
+    if (core_armed && feat_valid === 1'b1 && feat_ready) begin
       last_activity = core_cycle;
       if (expected_word.size() == 0) begin
         fail($sformatf("unexpected feature word %h (%s)", feat_data, describe(feat_data)));
@@ -418,6 +444,12 @@ module gftt_tb;
           end
         end
       end
+    end
+
+    if (!core_sync_2) begin
+      frame_state = OUTSIDE;
+      set_open = 1'b0;
+      set_first = 1'b1;
     end
 
     // feature sink
@@ -464,38 +496,54 @@ module gftt_tb;
     ring_sync_1 <= rst_ring_n;
     ring_sync_2 <= ring_sync_1;
     ring_reset_before <= !ring_sync_2;
-    if (!ring_sync_2) begin
-      ring_started = 1'b1;
-    end
-
-    if (ring_started && ring_sync_2 && ($isunknown(ring_in_ready) || $isunknown(ring_out_valid))) begin
-      fail("ring_in_ready or ring_out_valid is unknown");
-    end
-    if (ring_reset_before && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)) begin
-      fail("ring_in_ready or ring_out_valid is high while the ring is in reset");
-    end
-
-    if (ring_in_valid && ring_in_ready === 1'b1) begin
-      ring_in_transfers++;
-    end
-
-    if (ring_out_valid === 1'b1 && ring_out_ready) begin
-      if ($isunknown({ring_out_first, ring_out_data})) begin
-        fail("ring_out_data or ring_out_first is unknown while ring_out_valid is high");
+    if (rst_ring_n === 1'b1) begin
+      if (ring_pin_low > 0 && ring_pin_low < 4) begin
+        fail($sformatf("rst_ring_n was low for only %0d cycles", ring_pin_low));
       end
-      if (ring_expect_data.size() == 0) begin
-        fail($sformatf("unexpected ring byte %h first %0d", ring_out_data, ring_out_first));
-      end else if (ring_out_first !== ring_expect_first[0]
-                   || (!ring_expect_capture[0] && ring_out_data !== ring_expect_data[0])) begin
-        fail($sformatf("ring byte %h first %0d, expected %h first %0d", ring_out_data, ring_out_first,
-                       ring_expect_data[0], ring_expect_first[0]));
-      end else begin
-        if (ring_expect_capture[0]) begin
-          ring_captured = ring_out_data;
+      ring_pin_low = 0;
+    end else begin
+      ring_pin_low++;
+    end
+
+    if (ring_reset_before) begin
+      ring_armed = 1'b1;
+    end
+
+    if (ring_armed) begin
+      if ($isunknown(ring_in_ready) || $isunknown(ring_out_valid)) begin
+        fail("ring_in_ready or ring_out_valid is unknown");
+      end
+      if (ring_reset_before && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)) begin
+        fail("ring_in_ready or ring_out_valid is high while the ring is in reset");
+      end
+      if (ring_waiting && !ring_reset_before && (ring_out_valid !== 1'b1 || {ring_out_first, ring_out_data} !== ring_offered)) begin
+        fail($sformatf("ring byte %h first %0d was withdrawn or changed before its transfer", ring_offered[7:0], ring_offered[8]));
+      end
+      ring_waiting = ring_out_valid === 1'b1 && ring_out_ready !== 1'b1;
+      ring_offered = {ring_out_first, ring_out_data};
+
+      if (ring_in_valid && ring_in_ready === 1'b1) begin
+        ring_in_transfers++;
+      end
+
+      if (ring_out_valid === 1'b1 && ring_out_ready) begin
+        if ($isunknown({ring_out_first, ring_out_data})) begin
+          fail("ring_out_data or ring_out_first is unknown while ring_out_valid is high");
         end
-        void'(ring_expect_first.pop_front());
-        void'(ring_expect_data.pop_front());
-        void'(ring_expect_capture.pop_front());
+        if (ring_expect_data.size() == 0) begin
+          fail($sformatf("unexpected ring byte %h first %0d", ring_out_data, ring_out_first));
+        end else if (ring_out_first !== ring_expect_first[0]
+                     || (!ring_expect_capture[0] && ring_out_data !== ring_expect_data[0])) begin
+          fail($sformatf("ring byte %h first %0d, expected %h first %0d", ring_out_data, ring_out_first,
+                         ring_expect_data[0], ring_expect_first[0]));
+        end else begin
+          if (ring_expect_capture[0]) begin
+            ring_captured = ring_out_data;
+          end
+          void'(ring_expect_first.pop_front());
+          void'(ring_expect_data.pop_front());
+          void'(ring_expect_capture.pop_front());
+        end
       end
     end
     ring_out_ready <= random_gaps ? ($urandom % 4) != 0 : 1'b1;
@@ -1080,7 +1128,9 @@ module gftt_tb;
       end
     end
 
-    repeat (10) @(negedge clk_core);
+    // both pins stand low from time 0 for at least four cycles of each clock
+    repeat (6) @(negedge clk_ring);
+    @(negedge clk_core);
     rst_ring_n <= 1'b1;
     rst_core_n <= 1'b1;
     repeat (4) @(negedge clk_core);
