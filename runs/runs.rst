@@ -69,3 +69,13 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - n/a
      - 459,250 um of wire
      - r05_global_route.rst
+   * - R06
+     - 3d51200
+     - clock tree with balanced leaves, setup and hold repair
+     - +3.7
+     - 0
+     - +14.7
+     - n/a
+     - n/a
+     - 22,686 um2, 6,891 hold buffers; skew 64.8 ps at SS
+     - r06_clock_balance.rst
