@@ -10,9 +10,13 @@ one flat level on the approved ASAP7 cell list with 13 SRAM macros, and it
 runs at 850 MHz. The function is specified in ``doc/plan.rst``, and the ports,
 registers and transfers in ``doc/interface.rst``.
 
-The block is a strip about four times as tall as wide. It sits between the
+The block is a strip four times as tall as wide. It sits between the
 frame-buffer reader to the west and the tracker to the east, with the
-configuration ring and the test pins on the south edge.
+configuration ring and the test pins on the south edge. The outline is
+derived from the synthesized netlist at 52% utilization, so it moves slightly
+with every synthesis. For the netlist of the first placement (52,959 cells)
+the core is 102.33 x 409.05 um and the die, with a margin of 2.16 um on every
+side, is 106.65 x 413.37 um.
 
 Views
 -----
@@ -122,8 +126,10 @@ taken in those cycles may be lost.
 Pins
 ----
 
-Pins are placed by group. Pins on the west and east edges are on M4, and pins
-on the south edge are on M5.
+Pins are placed by group on the die edge, at least three routing tracks
+apart. Pins on the west and east edges are on M4, and pins on the south edge
+are on M5. A pin gap on the west or east edge is 0.144 um a pin plus 1 um at
+each end, rounded up to whole microns.
 
 .. list-table::
    :header-rows: 1
@@ -135,11 +141,13 @@ on the south edge are on M5.
      - layer
    * - pixel port (``pix_*``)
      - 15
-     - west, near the north end, above the pixel-line memories
+     - west, in a 5 um gap at the north end of the core, above the
+       pixel-line memories
      - M4
    * - tracker and feature ports (``trk_*``, ``feat_*``)
      - 87
-     - east, in the gap between the candidate store and the grid memories
+     - east, in a 15 um gap between the candidate store and the grid
+       memories
      - M4
    * - configuration ring (``ring_*``)
      - 22
@@ -154,7 +162,9 @@ on the south edge are on M5.
      - south, between the macro columns
      - M5
 
-Signals are routed on M2 to M7. M8 and M9 carry power only.
+The south pins lie between the keep-outs of the two memory columns, a span
+of 56.64 um. Signals and clocks are routed on M2 to M7. M1 carries only the
+cells' own shapes and the rails, and M8 and M9 carry power only.
 
 Power
 -----
@@ -172,18 +182,26 @@ all. This budget is shared with the chip's own drop.
 Scan
 ----
 
-Every flop is a scan flop. The flops form eight chains, balanced to within
-one flop and stitched by location after placement, from ``scan_in[k]`` to
-``scan_out[k]``. ``scan_en`` selects shift in every flop and is the test
-enable of every clock gate, so the gated units shift with it.
+Every flop is a scan flop. The flops form eight chains, stitched by location
+after placement, and chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
+The lengths differ by one flop at most. The 8,820 flops of the first
+placement give 1,103 flops on chains 0 to 3 and 1,102 on chains 4 to 7.
+``scan_en`` selects shift in every flop and is the test enable of every clock
+gate, so the gated units shift with it.
+
+Each flop passes its inverted output to the next scan input, because the scan
+flop has QN only, so a bit is inverted at every flop along a chain. Each
+``scan_out[k]`` is driven through an AND gate with ``scan_en`` and is low
+outside shift. The two stages of a synchronizer are adjacent in their chain,
+the first directly before the second, so no chain ends on a first stage.
 
 In shift the tester drives ``clk_core`` and ``clk_ring`` from one 100 MHz
 clock, and every port is timed with 3.0 ns outside the block against its
-domain's clock. All ``clk_ring`` flops sit together at the start of one
-chain, so exactly one hop runs from a ``clk_ring`` flop to a ``clk_core``
-flop. That hop is repaired with 150 ps of extra hold margin, which is the most
-skew the chip may leave between the two clock pins during shift. No chain ends
-on the first flop of a synchronizer.
+domain's clock. All ``clk_ring`` flops sit at the start of one chain (228
+flops on chain 4 in the first placement), so exactly one hop runs from a ``clk_ring``
+flop to a ``clk_core`` flop. The chip may leave at most 150 ps of skew
+between the two clock pins during shift, and that hop is repaired for hold
+against this skew.
 
 Port timing
 -----------

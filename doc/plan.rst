@@ -805,23 +805,23 @@ holds valid or busy state, while an input arrives, and during reset, so that a
 synchronous reset also reaches an idle unit. Their SRAMs stay on the free
 clock. ``scan_en`` is the test enable of every clock gate.
 
-All flops are scan flops. Eight chains, balanced to within one flop, are
-stitched by location after global placement, so ``scan_out`` is tied low in
-the RTL. All ``clk_ring`` flops sit at one end of one chain with a single hop
-to ``clk_core`` flops. No chain ends on the first stage of a synchronizer. In
-``shift`` mode the tester drives both clock pins with one 100 MHz clock, the
-constraints define both clocks at 10 ns without clock groups, and the one
-crossing hop is repaired for hold with 150 ps of extra margin for the skew
-between the two clock pins.
+All flops are scan flops. The chains are stitched in the layout (see Scan
+chains), so ``scan_out`` is tied low in the RTL. In ``shift`` mode the tester
+drives both clock pins with one 100 MHz clock, and the constraints define both
+clocks at 10 ns without clock groups.
 
 Floorplan
 ---------
 
 The block is a strip four times as tall as wide, between the frame-buffer
-reader to the west and the tracker to the east. The outline follows from 52%
-utilization over the core area, counting standard cells and macros.
+reader to the west and the tracker to the east. The floorplan stage derives
+the outline from the synthesized netlist every time it runs. The area of the
+standard cells and the macros is divided by 52%, the core width is the square
+root of a quarter of that area rounded up to whole sites (0.054 um), and the
+height is the rest rounded to whole rows (0.27 um). The die adds a margin of
+2.16 um on every side.
 
-.. list-table:: Area
+.. list-table:: Macro area
    :header-rows: 1
 
    * - item
@@ -838,75 +838,274 @@ utilization over the core area, counting standard cells and macros.
      - 351
    * - macros
      - 14,423
-   * - standard cells (estimate until synthesis: 50,000 cells, about 8,000
-       flops)
-     - 8,000
-   * - total
-     - 22,423
-   * - core at 52%
-     - 43,122
 
-A 4:1 strip of 43,122 um2 is 103.8 x 415.3 um. On the placement grid
-(0.054 um sites, 0.27 um rows) the core is 1,926 sites by 1,538 rows,
-104.004 x 415.26 um, which gives 51.9% with the estimate. The outline is fixed
-at RTL freeze from the synthesized cell area by the same steps. The synthesis
-of the main flow at ``WINDOW`` 3 gave 52,790 cells, of which 8,820 are flops
-(run record R01).
+The first sizing used an estimate of 8,000 um2 of standard cells. The
+netlist of run record R03 (52,959 cells) holds 7,345 um2 of standard cells,
+which gives 21,768 um2 in all and a core of 102.33 x 409.05 um (1,895 sites by
+1,515 rows, aspect 3.997, 52.00%). The die is 106.65 x 413.37 um. These sizes
+follow the netlist, so every new synthesis moves them slightly.
 
-Macros stand in two columns along the long edges. Every macro has its pins along
-one long side, on M4. Within a column the macros abut, with a 2 um keep-out on
-the pin side only, for hold buffers and pin access.
+Macros
+~~~~~~
 
-* The west column holds the three pixel-line RAMs, then the three score-line
-  RAMs below them, mirrored so that their pins face east. It is 16.72 um wide
-  and 378.0 um tall, which leaves a 37.3 um gap at the north end for the pixel
-  pins.
-* The east column holds the candidate store at the south end (166.6 um), the
-  tracker pin gap (38.7 um), then the four grid RAMs and the heads and tails
-  RAM (210.0 um), with their pins facing west. It is 20.33 um wide.
-* The heap RAM stands in the channel beside the suppression logic.
+Every macro has its pins along one long side, on M4. The macros stand in two
+columns against the long edges of the core, abutting within a column, and the
+heap RAM stands in the channel.
 
-The channel between the columns is 104.004 - 16.72 - 20.33 = 66.95 um wide, and
-62.95 um after the keep-outs. Logic follows the data from north to south: the
-pixel port and line-buffer control by the pixel-line RAMs, then the product
-array and adder trees, the score unit, the suppression unit beside the
-score-line RAMs and the heap. The acceptance logic sits against the candidate
-store and the grid RAMs, with the tracker pins beside it. The ring node and
-``config_cdc`` sit at the south edge by the ring pins.
-
-The west column needs 378.0 um plus about 12 um for the 15 pixel pins, so the
-core is at least 390 um tall. That is 97.5 x 390 um, or 38,025 um2, and at 52%
-it takes at least 5,350 um2 of standard cells. If the synthesized cell area is
-smaller, one score-line RAM or the heads and tails RAM moves into the channel
-beside the heap RAM, which shortens its column by 42.0 um.
-
-.. list-table:: Pins
+.. list-table::
    :header-rows: 1
+   :widths: 14 48 18 20
 
-   * - edge
-     - pins
+   * - column
+     - macros
+     - orientation
+     - pins face
+   * - west
+     - from the north: ``g_line_ram[0..2]``, then ``g_score_ram[0..2]``,
+       378.0 um in all, the top one a pixel pin gap below the core's top edge
+     - MY
+     - east
+   * - east
+     - from the south: ``u_list_ram`` (166.6 um), the tracker pin gap, then
+       ``g_grid_ram[0..3]`` and ``u_ends_ram``, 391.6 um with the gap
+     - R0
+     - west
+   * - channel
+     - ``u_heap_ram``, 12.96 um (three keep-outs) east of the west column and
+       centred on the height of the score-line RAMs
+     - R0
+     - west
+
+Each column is flush with its core edge. The heap faces the score-line RAMs
+across the suppression logic, which leaves a band of logic 4.32 um wide
+between the two keep-outs. For R03 the heap's south edge is
+65.61 um above the core's south edge.
+
+Each macro has a soft placement blockage of 4.32 um along its pin side only.
+Global placement keeps logic out of it, and hold buffers and repair can still
+use it. The rows are cut at the macro edges, and tap cells stand every 25 um
+along the rows.
+
+If the pixel pin gap and the west column are taller than the core, the
+southernmost score-line RAM moves into the channel below the heap. If the east
+column with its gap is taller than the core, ``u_ends_ram`` moves into the
+channel above the heap. The stage stops if a column still does not fit. For
+R03 the west column needs 383.0 um and the east column 391.6 um of 409.05 um,
+so no macro moves.
+
+The channel between the columns is 102.33 - 16.72 - 20.33 = 65.28 um wide
+beside the candidate store, and 56.64 um after the keep-outs. The macro order
+follows the data from north to south: the pixel port and line-buffer control
+by the pixel-line RAMs, then the product array, adder trees and score unit,
+the suppression unit between the score-line RAMs and the heap, and the
+acceptance logic against the candidate store and the grid RAMs with the
+tracker pins beside it. The ring node and ``config_cdc`` sit at the south
+edge by the ring pins. Placement has no region constraints. Global placement
+is timing-driven with a target density of 62%.
+
+Pins
+~~~~
+
+A pin gap on the west or east edge is 0.144 um (three M4 tracks) a pin plus
+1 um at each end, rounded up to whole microns. Pins are placed on the die
+edge at least three tracks apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - pins
+     - position
      - layer
-   * - west, north end
-     - pixel port (15)
+   * - pixel port (15)
+     - west edge, in the 5 um gap at the north end of the core, above the
+       pixel-line RAMs
      - M4
-   * - east, above the candidate store
-     - tracker and feature ports (87)
+   * - tracker and feature ports (87)
+     - east edge, in the 15 um gap above the candidate store
      - M4
-   * - south
-     - ring ports (22), clocks, resets, scan (17)
+   * - ring ports (22), clocks and resets (4), scan (17)
+     - south edge, between the keep-outs of the two columns (56.64 um)
      - M5
 
-Signals use M1 to M7, and M8 and M9 carry power only. The power grid has M1 and
-M2 rails, M5 and M6 straps with M5 over every macro to reach its M4 supply
-pins, and an M8 and M9 mesh that carries the supply pins. The static IR drop is
-held to 2% of each rail, with 2 mW for each macro and 4 mW for the 2048 x 39,
-28 mW of macro power in all.
+Routing layers
+~~~~~~~~~~~~~~
 
-The core clock enters at the south edge and runs unloaded to mid-height
-(about 208 um). From there a balanced tree with equal wire to taps about 50 um
-apart feeds local trees. This keeps the core skew within 80 ps along the
-strip and every port register within 50 ps of the mean arrival. The ring clock
-feeds only the ring logic at the south edge.
+The specification allows signals on M1 to M7. The flow routes signals and
+clocks on M2 to M7, and M1 carries only the cells' own shapes and the rails.
+M8 and M9 carry power only. Global routing keeps back half of the M2 tracks,
+because M2 carries the rails and most of the pin access, and a quarter of the
+tracks on M3 to M7. Clock wires are estimated with the resistance and
+capacitance of M5.
+
+Power grid
+----------
+
+The block has one supply. Its grid has rails on M1 and M2 along the rows,
+straps on M5 and M6, risers on M7 and a mesh on M8 and M9. The supply pins are
+the M9 straps, and the chip grid connects to them from above. Widths and
+pitches are in um, and each strap is a VDD and VSS pair at the given spacing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width
+     - spacing
+     - pitch
+     - offset
+   * - M1, M2
+     - rails
+     - 0.018
+     -
+     - row
+     -
+   * - M5
+     - straps
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - straps
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - risers
+     - 0.544
+     - 0.544
+     - 10.8
+     - 2.7
+   * - M8, M9
+     - mesh, pins on M9
+     - 1.6
+     - 1.6
+     - 21.6
+     - 5.4
+   * - M5 over each macro
+     - macro straps
+     - 0.12
+     - 0.072
+     - 2.7
+     - 1.0
+
+The rails reach the M5 straps through stacked vias from M2. M7 carries only
+the risers between M6 and M8, so that signals keep most of its tracks. The via
+arrays between M6 and M7 and between M8 and M9 use cut pitches of 0.078 um and
+0.114 um, because the tool's default pitch breaks the V6 spacing rule and the
+M9 wires. Each macro has its supply pins as M4 bars across its body and gets
+M5 straps of its own, which connect to the M4 bars below and the core M6
+straps above.
+
+The static IR drop is held to 2% of each rail, with 2 mW for each macro and
+4 mW for the 2048 x 39, 28 mW of macro power in all. The platform gives M8 and
+M9 no resistance, which stops the grid analysis, so the flow sets a
+resistance for both layers.
+
+Clock tree
+----------
+
+The core clock must reach its registers with a skew of at most 80 ps along the
+strip, and every port register must lie within 50 ps of the mean arrival.
+
+The core clock enters at the south edge. Its trunk runs in the widest lane
+that no macro or keep-out crosses over the full core height, which for R03 is
+10.43 um wide between the heap and the east column (x = 74.62 um). BUFx12
+buffers no more than 50 um apart carry it from the pin along the south edge
+and up the lane to mid-height (seven buffers for R03). The trunk drives no
+register, so every register sees the same trunk delay.
+
+From mid-height a balanced tree of BUFx12 buffers in the lane splits into two
+equal wires a level, up and down to the centres of the two halves. The number
+of levels is log2(core height / 50 um), rounded, which gives three levels and
+eight taps 51.1 um apart, each at the centre of its band. Every register
+clock pin is moved to the tap of its band, and the tree builder makes a local
+tree under each tap from BUFx4, BUFx8 and BUFx12. The tree builder gives the ring
+clock a tree of its own (228 flops, 25.3 ps skew at SS in R04).
+
+A clock gate whose registers spread along the strip is copied at every tap
+whose band holds some of them, and each copy drives only the registers of its
+band. The gated trees are then as local as the free ones beside them (R04
+split the acceptance unit's gate into six copies). The copies join their taps
+only after the local trees are built, because the tree builder drops a gate
+that sits on a tap. The memory clock pins are taken off the clock before the
+tree is built and are then connected to the nearest leaf of the free register
+tree, so that they arrive with the registers around them. The tree builder
+would otherwise give them a tree of their own that arrives well before the
+registers.
+
+Each gate copy adds its own delay, and the tree builder does not balance the
+gated branches against the free ones. In R04 the tensor, score and acceptance
+registers arrived 25 to 40 ps after the free units, the line buffer and the
+pixel port at the north end were earliest, and the skew was 88.3 ps at SS. The
+flow therefore measures the SS arrivals after the tree is built and gives
+every leaf net whose registers arrive more than 30 ps before the mean one
+BUFx4 at its root. R06 buffered 85 leaf nets in this way.
+
+.. list-table:: Core clock at placement parasitics (R06)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+   * - skew, ps
+     - 80
+     - 64.8
+     - 42.8
+   * - worst port register from the mean, ps
+     - 50
+     - 32.5 early (``scan_in[6]``)
+     -
+
+Setup and hold are then repaired at SS and FF together, with a hold margin of
+15 ps. ``scan_en`` is left free in every flow stage, so that hold repair also
+covers the shift paths, which the sign-off modes hold by case analysis. R06
+needed 6,891 hold buffers and ended at +3.7 ps setup and +14.7 ps hold at
+placement parasitics.
+
+Scan chains
+-----------
+
+The chains are stitched after global placement from the placed positions,
+before the electrical repair and detailed placement. The synthesized netlist
+ties every scan input to one net, and a net of that many loads stalls the
+timing-driven buffering of global placement, so the scan inputs are left
+unconnected until stitching.
+
+The flops form eight chains, and the first ``N mod 8`` chains take one flop
+more. The 8,820 flops of R03 give four chains of 1,103 and four of 1,102. The
+core flops are sorted from west to east and cut into eight slices, one a
+chain. Each chain climbs the western half of its slice from south to north
+and comes back down the eastern half, so both ends lie at the south edge by
+the scan pins. A synchronizer's first stage (``stage_1``) and the flop that
+its output reaches through buffers and inverters stay together, the first
+stage directly before the second. No chain therefore ends on a first stage.
+
+All ``clk_ring`` flops start one chain, the one whose index is the eighth of
+the die width that holds their mean position. In R03 this is chain 4, which
+starts with 228 ring flops ordered from south to north. Exactly one hop in the
+chains therefore runs from a ``clk_ring`` flop to a ``clk_core`` flop.
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. Each flop passes its
+QN output to the next scan input, because the scan flop has no Q output. The
+last flop has no reset, so ``scan_out[k]`` is driven through an AND2 gate with
+``scan_en`` placed by the pin, and it is low outside shift as in the RTL.
+Tie cells and buffers left without loads are then removed.
+
+The crossing hop sees the skew between the two clock pins, which come from
+separate chip-level trees. The shift-mode constraints allow 150 ps of hold
+uncertainty from ``clk_ring`` to ``clk_core`` for this skew. The functional
+constraints cut hold between the two clocks, so the ECO stage after detailed
+routing restores the hold check from ``clk_ring`` to ``clk_core``, cuts it
+again for paths that end on D pins (the functional crossings), and sets
+160 ps of hold uncertainty on the pair, 10 ps more than the shift mode's
+150 ps. Hold is then repaired with a 15 ps margin on the routed parasitics. New
+and resized cells are legalized with every other cell locked, and the nets on
+them are routed again.
 
 Timing budgets
 --------------
@@ -928,8 +1127,9 @@ Timing budgets
        leaves (1,061 - 240) / 1.05 = 782 ps, less the capturing setup.
      - about 750 ps of logic
    * - flop to SRAM input
-     - 55 ps setup leaves (1,061 - 55) / 1.05 = 958 ps, less the launching
-       clock to output. SRAM inputs are driven from flops.
+     - 55 ps setup (typical view, an estimate) leaves
+       (1,061 - 55) / 1.05 = 958 ps, less the launching clock to output. SRAM
+       inputs are driven from flops.
      - about 900 ps
    * - pixel port, in and out
      - 1,176 - 470 - 35
