@@ -1,5 +1,10 @@
 include = "signoff/gftt.limits.toml"
 
+# the final stage by default; an earlier database can stand in for the checks that read one
+[vars]
+pnr = "build/pnr"
+stage = "6_final"
+
 # reduced views from the approved list
 [[corner]]
 name = "SS"
@@ -92,5 +97,5 @@ reason = "need, acknowledge, clear acknowledges and the sticky status levels, ea
 
 [files]
 synth = "build/synth/results/asap7/gftt/base/1_2_yosys.v"
-odb = "build/pnr/6_final.odb"
-gds = "build/pnr/6_final.gds"
+odb = "$pnr/$stage.odb"
+gds = "$pnr/$stage.gds"

@@ -8,26 +8,28 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Figures come from commit 2058733 unless a row names another run; runs are recorded in [runs/](runs/runs.rst).
+The block is not signed off. Figures come from the runs named in the table (records in [runs/](runs/runs.rst)); the RTL and bench figures are from commit 8227b18.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1,176 ps, 35 ps uncertainty, 5% derate | +27.5 ps after placement (ideal clocks) | R03 | placement only |
-| hold at SS and FF | 10 ps uncertainty | not yet timed after a clock tree | | open |
+| core clock, setup at SS | 1,176 ps, 35 ps uncertainty, 5% derate | +3.7 ps after the clock tree, +12.1 ps at global route (placement parasitics) | R06, R05 | not yet on extracted parasitics |
+| hold at SS and FF | 10 ps uncertainty | +14.7 ps after the clock tree | R06 | not yet on extracted parasitics |
+| core-domain skew | at most 80 ps | 64.8 ps at SS, 42.8 ps at FF | R06 | met at placement parasitics |
+| port registers from the mean clock arrival | within 50 ps | 32.5 ps | R06 | met at placement parasitics |
 | pixel cycles, four-camera 192x64 workload | at least 95% | 98.13% | bench `+test=workload` | met on RTL |
 | size | about 50,000 cells, WINDOW 3 to 7 | 52,959 cells at WINDOW 3 | R01, R03 | met |
-| SLVT share | at most 32% of cells | 6.7% of placed cells (`make check-vt`) | R03 | placement only |
+| SLVT share | at most 32% of cells | 6.7% of placed cells | R03 | met at placement |
 | utilization of the synthesized netlist | 52% | 52.00% | R03 | met |
-| outline | 4:1 strip | 102.33 x 409.05 um (3.997) | R03 | met |
-| scan | eight chains balanced within one flop | 1,102 or 1,103 flops | R03 | met |
-| cell list | no cell outside the approved list | passes on the netlist and every database | R03 | met to placement |
-| core-domain skew | at most 80 ps | no clock tree yet | | open |
+| outline | 4:1 strip | 102.33 x 409.05 um core (3.997) | R03 | met |
+| scan | eight chains balanced within one flop | 1,102 or 1,103 flops; shift simulation passes | R03 | met |
+| cell list | no cell outside the approved list | passes on the netlist and every database so far | R03 to R06 | met to the clock tree |
+| global-route overflow | none | 0 | R05 | met |
 | static IR drop | at most 2% a rail | not run | | open |
 | sign-off in both modes at every corner | SIGNOFF PASS | not run on a routed design | | open |
 
-Closed: the specification, reference model and review tables; the full RTL with all 13 macros; the self-checking bench (ten runs, all pass; mutants 30 of 30 and 19 of 20 in control logic; coverage 99.7% of lines and 99.6% of branches); the library build and list check; synthesis; floorplan, power grid, placement and scan stitching, with early sign-off (lock, placement, exceptions, constrained, sdc) passing on the placed database.
+Closed: the specification, reference model and review tables; the full RTL with all 13 macros; the self-checking bench (ten runs, all pass on the RTL and on the synthesized and placed netlists from random and all-ones starts; mutants 30 of 30 and 19 of 20 in control logic; coverage 99.7% of lines and 99.6% of branches); the library build and list check; synthesis; floorplan, power grid, placement and scan stitching; the clock tree; the own checks for scan shift, start-up from unknown state, skew, Vt share and floorplan.
 
-Open: clock tree, routing, GDS and the whole sign-off run; the block is not signed off. The whole run has not been made yet, so no item stands in `signoff/pending`.
+Open: detailed routing, the ECO stage, GDS and the whole sign-off run. The whole run has not been made yet, so no item stands in `signoff/pending`.
 
 ## Use
 
@@ -39,7 +41,8 @@ The project needs the tools of its machine: OpenROAD-flow-scripts in `$FLOW_HOME
 | `make lib` | reduced Liberty and LEF views from the kit (`flow/lib/build_lib.py`) |
 | `make synth` | synthesis in OpenROAD-flow-scripts |
 | `make place` | floorplan, power grid, global placement, scan stitching, detailed placement |
-| `make cts route eco finish` | clock tree, routing, ECO, fill and the hand-off views |
-| `make signoff` | every stage, then the whole sign-off run |
+| `make cts groute route eco finish` | clock tree, global and detailed routing, ECO, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | every stage, the own checks on the final database, then the whole sign-off run |
 | `make bench` | `signoff run signoff/gftt.toml --only lock,design,bench` |
+| `make check-scan check-xprop check-vt check-skew check-floorplan check-cells` | the project's own checks |
 | `make picture` | a picture of a stage's database |
