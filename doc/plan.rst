@@ -845,6 +845,11 @@ which gives 21,768 um2 in all and a core of 102.33 x 409.05 um (1,895 sites by
 1,515 rows, aspect 3.997, 52.00%). The die is 106.65 x 413.37 um. These sizes
 follow the netlist, so every new synthesis moves them slightly.
 
+The RTL is frozen at commit 658d8f6 (``WINDOW`` 3), and the outline above is
+that of the frozen netlist. The placement, clock-tree and global-route runs
+R03 to R06 met setup and hold on it and called for no RTL change. A later RTL
+change needs a reason from a report, a review finding or a failing test.
+
 Macros
 ~~~~~~
 
@@ -1189,8 +1194,10 @@ Verification
 
 The self-checking testbench ``tb/gftt_tb.sv`` drives the ports, sets the
 configuration through the ring and compares every output word with the
-reference model. The run list below names the runs and is completed with the
-testbench.
+reference model, whose expected words ``tests/gen_cases.py`` writes into
+``tests/cases``. It judges every output in every cycle once each domain's
+reset has acted. Sign-off runs it on the RTL, with coverage and mutants, and
+on the synthesized and final netlists from random and all-ones starts.
 
 .. list-table::
    :header-rows: 1

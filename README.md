@@ -29,6 +29,8 @@ The block is not signed off. Figures come from the runs named in the table (reco
 
 Closed: the specification, reference model and review tables; the full RTL with all 13 macros; the self-checking bench (ten runs, all pass on the RTL and on the synthesized and placed netlists from random and all-ones starts; mutants 30 of 30 and 19 of 20 in control logic; coverage 99.7% of lines and 99.6% of branches); the library build and list check; synthesis; floorplan, power grid, placement and scan stitching; the clock tree; the own checks for scan shift, start-up from unknown state, skew, Vt share and floorplan.
 
+The RTL is frozen at commit 658d8f6 (WINDOW 3); the outline is that of the frozen netlist, and a later RTL change needs a reason from a report, a review or a failing test.
+
 Open: detailed routing, the ECO stage, GDS and the whole sign-off run. The whole run has not been made yet, so no item stands in `signoff/pending`.
 
 ## Use
