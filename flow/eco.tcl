@@ -13,17 +13,6 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_pins -hierarchical */D
 set_clock_uncertainty -hold 160 -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set block [ord::get_db_block]
 
-# names
-# the clock trunk's buffers carry the names of the nets they drive, which a Verilog netlist cannot hold
-set renamed 0
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    $inst rename [$inst getName]_buffer
-    incr renamed
-  }
-}
-puts "eco: $renamed instances renamed apart from their nets"
-
 # parasitics of the routed layout
 # extraction drops the router's patches, so they come from the route stage's own session
 read_spef -corner SS $build_dir/5_route.spef

@@ -39,6 +39,18 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 read_sdc $flow_dir/sdc/gftt_func.sdc
 
+# names
+# the clock trunk's buffers carry the names of the nets they drive, which a Verilog netlist cannot hold
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_buffer
+    incr renamed
+  }
+}
+puts "finish: $renamed instances renamed apart from their nets"
+
 # fill
 # fillers only, since decap cells placed after routing can break the spacing to the wires; every threshold
 # flavour gets its own, because a gap takes the flavour of the cells beside it
