@@ -12,9 +12,12 @@ read_guides $build_dir/5_route.guide
 check_antennas -report_file $build_dir/5_antenna_global.rpt
 
 # detailed route
-# the router runs on eight threads, the rest of the flow on four
-set_thread_count 8
-detailed_route -output_drc $build_dir/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log -verbose 1
+# the router runs on twelve threads, the rest of the flow on four
+set_thread_count 12
+# a first run left nine markers after eight iterations and then repeated the stubborn-tile passes without
+# progress, so the router stops after ten iterations; markers left then stand in the DRC report
+detailed_route -output_drc $build_dir/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log -verbose 1 \
+  -droute_end_iter 10
 check_antennas -report_file $build_dir/5_antenna.rpt
 if {![design_is_routed]} {
   error "nets are left unrouted"
