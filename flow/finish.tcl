@@ -34,7 +34,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
   exit
 }
 
-read_db [file join $stage_dir 6_eco.odb]
+# the routed database after the ECO stage, unless FINISH_INPUT names another
+read_db [file join $stage_dir [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "6_eco.odb"}]]
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 read_sdc $flow_dir/sdc/gftt_func.sdc
