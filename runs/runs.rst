@@ -79,3 +79,13 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - n/a
      - 22,686 um2, 6,891 hold buffers; skew 64.8 ps at SS
      - r06_clock_balance.rst
+   * - R07
+     - e60b9d8
+     - detailed route, fill, GDS (no ECO)
+     - +12.7 (SS, scan_en at 0)
+     - 0
+     - +20.0 (SS); -14.6 with FF and scan_en free
+     - 0
+     - 9 (M4 spacing at abutted macros)
+     - 22,721 um2, 361,122 um of wire
+     - r07_detailed_route.rst
