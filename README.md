@@ -8,30 +8,29 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is not signed off. Figures come from the runs named in the table (records in [runs/](runs/runs.rst)); the RTL and bench figures are from commit 8227b18.
+The block is not signed off. The first whole sign-off run (`signoff run signoff/gftt.toml`, run R08, on the routed design of R07 without the ECO stage, scripts of commit ffb15be) failed on the items listed in [signoff/pending](signoff/pending). Other figures come from the runs named in the table; records are in [runs/](runs/runs.rst).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1,176 ps, 35 ps uncertainty, 5% derate | +3.7 ps after the clock tree, +12.1 ps at global route (placement parasitics) | R06, R05 | not yet on extracted parasitics |
-| hold at SS and FF | 10 ps uncertainty | +14.7 ps after the clock tree | R06 | not yet on extracted parasitics |
-| core-domain skew | at most 80 ps | 64.8 ps at SS, 42.8 ps at FF | R06 | met at placement parasitics |
-| port registers from the mean clock arrival | within 50 ps | 32.5 ps | R06 | met at placement parasitics |
-| pixel cycles, four-camera 192x64 workload | at least 95% | 98.13% | bench `+test=workload` | met on RTL |
-| size | about 50,000 cells, WINDOW 3 to 7 | 52,959 cells at WINDOW 3 | R01, R03 | met |
-| SLVT share | at most 32% of cells | 6.7% of placed cells | R03 | met at placement |
+| core clock, setup at SS | 1,176 ps, 35 ps uncertainty, 5% OCV | met at every corner in both modes (sign-off `slack` setup items pass); +12.7 ps at SS in the finishing stage | R08, R07 | met |
+| hold at SS and FF | 10 ps uncertainty | func FF: -10.7 ps on 16 ring-input endpoints; shift: -417 ps on crossings into synchronizers | R08 | open |
+| core-domain skew | at most 80 ps | 76.2 ps at SS, 49.5 ps at FF (extracted) | R07 | met |
+| port registers from the mean clock arrival | within 50 ps | 43.4 ps | R07 | met |
+| clock slew at register pins | 60 ps at TT | 88.6 ps on 12 of 8,820 pins | R08 | open |
+| pixel cycles, four-camera 192x64 workload | at least 95% | 98.13% | bench `+test=workload` | met |
+| size | about 50,000 cells, WINDOW 3 to 7 | 52,959 cells synthesized (49,854 without buffers) | R01, R08 | met |
+| SLVT share | at most 32% of cells | 5.81% of the final cells | R07 | met |
 | utilization of the synthesized netlist | 52% | 52.00% | R03 | met |
 | outline | 4:1 strip | 102.33 x 409.05 um core (3.997) | R03 | met |
-| scan | eight chains balanced within one flop | 1,102 or 1,103 flops; shift simulation passes | R03 | met |
-| cell list | no cell outside the approved list | passes on the netlist and every database so far | R03 to R06 | met to the clock tree |
-| global-route overflow | none | 0 | R05 | met |
-| static IR drop | at most 2% a rail | not run | | open |
-| sign-off in both modes at every corner | SIGNOFF PASS | not run on a routed design | | open |
+| scan | eight chains balanced within one flop | 1,102 or 1,103 flops; shift simulation passes on the final database | R07 | met |
+| cell list | no cell outside the approved list | passes on the netlist and every database, final included | R03 to R07 | met |
+| routing | no marker | 9 M4 spacing markers where abutted macros meet | R07 | open |
+| static IR drop | at most 2% a rail | see R08 | R08 | see pending |
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL, items in `signoff/pending` | R08 | open |
 
-Closed: the specification, reference model and review tables; the full RTL with all 13 macros; the self-checking bench (ten runs, all pass on the RTL and on the synthesized and placed netlists from random and all-ones starts; mutants 30 of 30 and 19 of 20 in control logic; coverage 99.7% of lines and 99.6% of branches); the library build and list check; synthesis; floorplan, power grid, placement and scan stitching; the clock tree; the own checks for scan shift, start-up from unknown state, skew, Vt share and floorplan.
+Closed: the specification, reference model and review tables; the RTL, frozen at commit 658d8f6 (WINDOW 3); the self-checking bench (ten runs, all pass on the RTL and on the synthesized and final netlists from random and all-ones starts; mutants 30 of 30 and 19 of 20 in control logic; coverage 99.7% of lines and 99.6% of branches); equivalence of the final netlist with the synthesized one and with the RTL; crossings, structure, LVS, power grid, placement, parasitics; the library build and list check; synthesis, floorplan, power grid, placement, scan stitching, clock tree, routing and GDS; the own checks for scan shift, four-state start-up, skew, Vt share and floorplan.
 
-The RTL is frozen at commit 658d8f6 (WINDOW 3); the outline is that of the frozen netlist, and a later RTL change needs a reason from a report, a review or a failing test.
-
-Open: detailed routing, the ECO stage, GDS and the whole sign-off run. The whole run has not been made yet, so no item stands in `signoff/pending`.
+Open: the items in `signoff/pending`, each with its cause and fix; the ECO stage, which is written but has not run on the routed database; a `make signoff` from a clean checkout. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Use
 
