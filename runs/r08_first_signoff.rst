@@ -5,10 +5,18 @@ R08: first whole sign-off run
 routed database of R07 (finished from ``5_route.odb`` without the ECO
 stage), scripts of commit ffb15be, RTL of commit 658d8f6.
 
+Verdict: ``SIGNOFF FAIL gftt (not signed off): 24 passed; failed: routing,
+slack, clocks, electrical``, after 2,064 s. The figures are in
+``runs/signoff.csv``: setup slack +4.9 ps at SS, +156 ps at TT and +232 ps at
+FF; hold slack +22.2 ps at SS and -10.7 ps at FF in the functional mode;
+clock skew 76.2 ps; IR drop 0.79% (5.5 mV) at 77.4 mW, with the macros'
+power as the specification states it, so power and drop are estimates.
+
 Passed: lock, size (49,854 of the 100,000 cells the limit allows), design,
 structure, bench, crossings, coverage, equivalence, RTL comparison,
 gate-level simulation on the synthesized and final netlists, placement, LVS,
-parasitics, corners, power, grid, exceptions, constraints and SDC. Antenna
+parasitics, corners, power, grid, IR drop, macros, DRC, mutants, goals,
+exceptions, constraints and SDC. Antenna
 is not applicable (the kit has no antenna rules).
 
 Failed, from the run's own lines::
@@ -21,6 +29,9 @@ Failed, from the run's own lines::
         fail hold/shift/SS: -0.41737 ns (at least 0), u_config_cdc.u_ring.clear_request[0]$_SDFF_PN0_/QN to u_config_cdc.u_core.u_ring_sync.stage_1[0]$_DFF_P_/D; 60 of 18901 endpoints miss
     FAIL  clocks       14 of 16 items passed
         fail slew/func/TT: 88.635 ps (at most 60), u_pixel_input.in_data[3]$_DFF_P_/CLK; 12 of 8820 pins over
+    FAIL  routing      4 of 6 items passed
+        fail rules/Metal_Spacing/M4: 9 in routing/violations.txt
+        fail shorts: 1 shorts: VDD to the obstruction of u_heap.u_heap_ram.u_macro on M2 at 48.465 67.778 um
 
 Diagnosis and next fixes:
 
@@ -37,3 +48,6 @@ Diagnosis and next fixes:
   reason, limited to those D pins.
 - The clock-pin slew at TT misses on 12 pins behind the balancing buffers of
   R06, whose BUFx4 drives a whole leaf.
+- The nine M4 markers are those of R07 (macro abutment), and the short is an
+  M2 supply rail that the power grid runs across the heap macro in the
+  channel: the rails must stop at that macro.

@@ -89,3 +89,13 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - 9 (M4 spacing at abutted macros)
      - 22,721 um2, 361,122 um of wire
      - r07_detailed_route.rst
+   * - R08
+     - ffb15be
+     - whole sign-off run on R07
+     - +4.9
+     - 0
+     - -10.7 (func FF), -417 (shift)
+     - 0
+     - 9 markers, 1 short
+     - 8,154 um2 cells, 54.3%, 77.4 mW
+     - r08_first_signoff.rst
