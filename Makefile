@@ -37,7 +37,7 @@ all: finish
 help:
 	@echo "make lib synth floorplan pdn place cts route eco finish signoff"
 
-$(HASH_DIR)/synth.sha: FORCE
+$(HASH_DIR)/synth.sha: $(LIB_BUILD)/approved.txt FORCE
 	$(call content_stamp,$(RTL_FILES) design.json flow/synth/* $(LIB_BUILD)/approved.txt flow/sdc/gftt_func.sdc)
 
 $(SYNTH_NETLIST): $(HASH_DIR)/synth.sha

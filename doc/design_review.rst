@@ -115,7 +115,9 @@ First round
        and the pin gaps did not fit, and a smaller netlist makes the core
        shorter still.
      - medium
-     - RAMs abut within a column with a keep-out on the pin side only. The
+     - RAMs stand 1.0 to 1.5 um apart within a column (abutting RAMs left
+       M4 spacing markers at the lower pins in R07), with a keep-out on the
+       pin side only. The
        pixel pins go at the north end of the west column, the tracker pins
        between the candidate store and the grid RAMs. The least core height
        (about 390 um) and a fallback macro placement are stated.

@@ -854,8 +854,19 @@ Macros
 ~~~~~~
 
 Every macro has its pins along one long side, on M4. The macros stand in two
-columns against the long edges of the core, abutting within a column, and the
-heap RAM stands in the channel.
+columns against the long edges of the core, 1.0 to 1.5 um apart within a
+column, and the heap RAM stands in the channel.
+
+The gap comes from R07: with the macros abutting, the router reached each
+macro's ``read_data[0]`` pin, 0.224 um above its lower edge, on M4 beside the
+obstruction of the macro below, and left nine M4 spacing markers. A gap of at
+least 1.0 um (seven M4 tracks) leaves room for that wire, and a hard placement
+blockage closes each gap to cells. Every macro edge also falls between two row
+boundaries, at least 0.06 um from the followpin rail of the whole row beside
+it: in R08 the heap's lower edge stood 0.006 um above a row boundary, and the
+M2 rail of the row below ran 0.003 um into the heap's obstruction, a short.
+The floorplan stage takes each macro's origin on the 0.048 um grid of
+``place_macro`` and stops if an edge ends up nearer a rail.
 
 .. list-table::
    :header-rows: 1
@@ -896,7 +907,9 @@ southernmost score-line RAM moves into the channel below the heap. If the east
 column with its gap is taller than the core, ``u_ends_ram`` moves into the
 channel above the heap. The stage stops if a column still does not fit. For
 R03 the west column needs 383.0 um and the east column 391.6 um of 409.05 um,
-so no macro moves.
+so no macro moves. With the gaps and a row of alignment allowed for each macro,
+the floorplan stage counts 390.6 um and 398.0 um for R10, and again no macro
+moves.
 
 The channel between the columns is 102.33 - 16.72 - 20.33 = 65.28 um wide
 beside the candidate store, and 56.64 um after the keep-outs. The macro order

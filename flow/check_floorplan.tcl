@@ -126,16 +126,33 @@ foreach inst $macros {
 proc by_bottom {insts} {
   lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $insts
 }
-proc abutting {insts} {
+# memories of a column stand 1.0 to 1.5 um apart, and each gap is closed to cells by a hard blockage
+proc stacked {insts} {
   set previous ""
   foreach inst [by_bottom $insts] {
-    if {$previous ne "" && [[$inst getBBox] yMin] != [[$previous getBBox] yMax]} {
-      fail "[$previous getName] and [$inst getName] do not abut"
+    if {$previous ne ""} {
+      set low [um [[$previous getBBox] yMax]]
+      set high [um [[$inst getBBox] yMin]]
+      set gap [expr {$high - $low}]
+      if {$gap < 1.0 - 1e-3 || $gap > 1.5 + 1e-3} {
+        fail [format "%s and %s stand %.3f um apart, not 1.0 to 1.5 um" [$previous getName] [$inst getName] $gap]
+      }
+      set closed 0
+      foreach blockage [[ord::get_db_block] getBlockages] {
+        if {[$blockage isSoft]} continue
+        set b [$blockage getBBox]
+        if {[um [$b yMin]] <= $low + 1e-3 && [um [$b yMax]] >= $high - 1e-3} {
+          set closed 1
+        }
+      }
+      if {!$closed} {
+        fail "the gap between [$previous getName] and [$inst getName] is open to cells"
+      }
     }
     set previous $inst
   }
 }
-abutting $west
+stacked $west
 set west_names [lmap inst [lreverse [by_bottom $west]] {$inst getName}]
 set line_positions [lsearch -all -regexp $west_names g_line_ram]
 if {$line_positions ne {0 1 2}} {
@@ -146,7 +163,7 @@ set list_ram [lindex $east_sorted 0]
 if {![regexp u_list_ram [$list_ram getName]] || abs([lindex [box $list_ram] 1] - $core_bottom) > 1e-3} {
   fail "the candidate store is not at the south end of the east column"
 }
-abutting [lrange $east_sorted 1 end]
+stacked [lrange $east_sorted 1 end]
 if {[lsearch -regexp [lmap inst $channel {$inst getName}] u_heap_ram] < 0} {
   fail "the heap memory is not in the channel"
 }

@@ -268,14 +268,20 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   lappend all_times $arrival
 }
 set mean [expr {[::tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
-set balance_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# the balancing buffer drives the whole leaf, so it is at least a BUFx8: a BUFx4 there left the pixel port's
+# leaf at 88.6 ps of clock slew at TT in the first sign-off run, against 60
+set balance_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set balanced 0
 dict for {name times} $leaf_times {
   set leaf_mean [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
   if {$leaf_mean > $mean - 30.0} continue
   set net [$block findNet $name]
   set driver [$net getFirstOutput]
-  set buffer [odb::dbInst_create $block $balance_buffer clock_balance_$balanced]
+  set master $balance_buffer
+  if {[[[$driver getInst] getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
+    set master [[$driver getInst] getMaster]
+  }
+  set buffer [odb::dbInst_create $block $master clock_balance_$balanced]
   set load_net [clock_net ${name}_balanced]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {

@@ -9,7 +9,8 @@ unset_case_analysis [get_ports scan_en]
 # margin for skew between the clock pins; the functional constraints cut hold between the clocks, so the flow
 # times that hop here, while the functional crossings, which all end on D pins, stay cut
 unset_path_exceptions -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_ring] -to [get_pins -hierarchical */D]
+set_false_path -hold -from [get_clocks clk_ring] \
+  -to [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "lib_pin_name == D"]
 set_clock_uncertainty -hold 160 -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set block [ord::get_db_block]
 
@@ -67,6 +68,8 @@ dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
 global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
+# the router runs on eight threads here, beside other runs
+set_thread_count 8
 if {[llength $changed]} {
   detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1
 }

@@ -96,8 +96,15 @@ proc column_height {rams} {
   }
   return $height
 }
-set west_need [expr {$pixel_gap + [column_height $west_column]}]
-set east_need [expr {[column_height $list_ram] + $tracker_gap + [column_height $east_upper]}]
+# memories in a column stand apart by a gap of at least seven M4 tracks, so that the router reaches a pin near the
+# lower edge of one memory on M4 without meeting the obstruction of the memory below; the gaps are closed to cells,
+# and each memory may need up to a row more to keep its edges off the rails
+set column_gap 1.0
+proc column_gaps {rams} {
+  return [expr {[llength $rams] * ($::column_gap + $::row_height)}]
+}
+set west_need [expr {$pixel_gap + [column_height $west_column] + [column_gaps $west_column]}]
+set east_need [expr {[column_height $list_ram] + $tracker_gap + [column_height $east_upper] + [column_gaps $east_upper]}]
 puts [format "columns: west %.1f um, east %.1f um, core %.1f um" $west_need $east_need $core_height]
 if {$west_need > $core_height} {
   lappend channel_rams [lindex $west_column end]
@@ -109,17 +116,59 @@ if {$east_need > $core_height} {
   set east_upper [lrange $east_upper 0 end-1]
   puts "columns: [$ends_ram getName] moves into the channel"
 }
-if {$pixel_gap + [column_height $west_column] > $core_height ||
-    [column_height $list_ram] + $tracker_gap + [column_height $east_upper] > $core_height} {
+if {$pixel_gap + [column_height $west_column] + [column_gaps $west_column] > $core_height ||
+    [column_height $list_ram] + $tracker_gap + [column_height $east_upper] + [column_gaps $east_upper] > $core_height} {
   error "the columns do not fit a core $core_height um tall"
 }
 
+# macro edges between the rails
+# a memory's lower and upper edges fall between two row boundaries, clear of the followpin rails: the row below a lower
+# edge and the row above an upper edge stay whole, and a memory that ends on a boundary takes their rail into its
+# obstruction; place_macro puts a memory's origin on a 0.048 um grid, so candidates are taken on that grid
+set macro_grid 0.048
+set rail_clearance 0.06
+proc rail_distances {bottom height} {
+  set phase [expr {fmod($bottom - $::core_bottom + 1e-6, $::row_height) - 1e-6}]
+  set top_phase [expr {fmod($bottom + $height - $::core_bottom + 1e-6, $::row_height) - 1e-6}]
+  set above [expr {abs($top_phase) < 1e-4 ? 0.0 : $::row_height - $top_phase}]
+  return [list $phase $above]
+}
+proc clear_of_rails {bottom height} {
+  lassign [rail_distances $bottom $height] below above
+  expr {$below >= $::rail_clearance && $above >= $::rail_clearance}
+}
+# lowest bottom at or above y for a memory of this height
+proc bottom_above {y height} {
+  set bottom [expr {ceil($y / $::macro_grid - 1e-6) * $::macro_grid}]
+  while {![clear_of_rails $bottom $height]} {
+    set bottom [expr {$bottom + $::macro_grid}]
+  }
+  return $bottom
+}
+# highest bottom that keeps the memory's top at or below y
+proc bottom_below {y height} {
+  set bottom [expr {floor(($y - $height) / $::macro_grid + 1e-6) * $::macro_grid}]
+  while {![clear_of_rails $bottom $height]} {
+    set bottom [expr {$bottom - $::macro_grid}]
+  }
+  return $bottom
+}
+
+set gap_blockages {}
+
 # west column, pins facing east
 set keepout 4.32
-set y [expr {$core_top - $pixel_gap}]
+set top [expr {$core_top - $pixel_gap}]
+set previous ""
 foreach inst $west_column {
-  set y [expr {$y - [macro_height $inst]}]
+  set y [bottom_below $top [macro_height $inst]]
   place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
+  if {$previous ne ""} {
+    lappend gap_blockages [list $core_left [expr {$y + [macro_height $inst]}] \
+      [expr {$core_left + max([macro_width $inst], [macro_width $previous])}] [expr {$top + $column_gap}]]
+  }
+  set previous $inst
+  set top [expr {$y - $column_gap}]
 }
 set west_edge [expr {$core_left + [macro_width [lindex $west_column 0]]}]
 set west_bottom $y
@@ -130,10 +179,17 @@ set x [expr {$core_right - [macro_width $list_ram]}]
 place_macro -macro_name [$list_ram getName] -location [list $x $y] -orientation R0
 set tracker_bottom [expr {$y + [macro_height $list_ram]}]
 set y [expr {$tracker_bottom + $tracker_gap}]
+set previous ""
 foreach inst $east_upper {
   set x [expr {$core_right - [macro_width $inst]}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-  set y [expr {$y + [macro_height $inst]}]
+  set bottom [bottom_above $y [macro_height $inst]]
+  place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation R0
+  if {$previous ne ""} {
+    lappend gap_blockages [list [expr {$core_right - max([macro_width $inst], [macro_width $previous])}] \
+      [expr {$y - $column_gap}] $core_right $bottom]
+  }
+  set previous $inst
+  set y [expr {$bottom + [macro_height $inst] + $column_gap}]
 }
 
 # heap beside the suppression logic, which sits against the score-line memories
@@ -144,17 +200,37 @@ set channel_stack [concat [lsearch -all -inline -not -exact $channel_rams $ends_
 set heap_left [expr {$west_edge + 3 * $keepout}]
 set score_top [expr {$west_bottom + [column_height [lrange $west_column [llength $line_rams] end]]}]
 set stack_height [column_height $channel_stack]
-set y [expr {round(($west_bottom + $score_top - $stack_height) / 2.0 / $row_height) * $row_height}]
-set y [expr {max($core_bottom, min($y, $core_top - $stack_height))}]
+set y [expr {($west_bottom + $score_top - $stack_height) / 2.0}]
+set y [expr {max($core_bottom, min($y, $core_top - $stack_height - [llength $channel_stack] * $column_gap))}]
 foreach inst $channel_stack {
-  place_macro -macro_name [$inst getName] -location [list $heap_left $y] -orientation R0
-  set y [expr {$y + [macro_height $inst]}]
+  set bottom [bottom_above $y [macro_height $inst]]
+  place_macro -macro_name [$inst getName] -location [list $heap_left $bottom] -orientation R0
+  set y [expr {$bottom + [macro_height $inst] + $column_gap}]
+}
+
+# every memory edge clear of the rails, read back from the database
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set bottom [ord::dbu_to_microns [$box yMin]]
+  set top [ord::dbu_to_microns [$box yMax]]
+  lassign [rail_distances $bottom [expr {$top - $bottom}]] below above
+  if {($bottom > $core_bottom + 1e-3 && $below < $rail_clearance) || ($top < $core_top - 1e-3 && $above < $rail_clearance)} {
+    error [format "%s spans %.3f to %.3f um, %.3f and %.3f um from the rails of the whole rows beside it" \
+      [$inst getName] $bottom $top $below $above]
+  }
+  puts [format "rails: %s, lower edge %.3f um above a rail, upper edge %.3f um below one" [$inst getName] $below $above]
 }
 
 # rows and taps
-# the memories abut, so rows are cut at their edges and the keep-outs are blockages on the pin side only
+# rows are cut at the memories' edges, and the keep-outs are blockages on the pin side only
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 0 -halo_width_y 0
+
+# gaps between the memories of a column, closed to cells
+foreach gap $gap_blockages {
+  create_blockage -region $gap
+}
 
 # pin-side keep-outs
 # soft, so that the placer keeps logic out while hold buffers and repair can still use them

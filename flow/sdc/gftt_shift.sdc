@@ -33,7 +33,7 @@ set_load 4 [all_outputs]
 
 # tester timing on the core clock
 set core [at_mean_arrival clk_core]
-set core_inputs [get_ports {rst_core_n pix_valid pix_data* pix_sof pix_eol pix_eof pix_cam* trk_valid trk_data* trk_last trk_cam* feat_ready scan_in*}]
+set core_inputs [get_ports {pix_valid pix_data* pix_sof pix_eol pix_eof pix_cam* trk_valid trk_data* trk_last trk_cam* feat_ready scan_in*}]
 set core_outputs [get_ports {pix_ready trk_ready feat_valid feat_data* scan_out*}]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -42,9 +42,25 @@ set_output_delay {*}$core -min 0 $core_outputs
 
 # tester timing on the ring clock
 set ring [at_mean_arrival clk_ring]
-set ring_inputs [get_ports {rst_ring_n ring_in_valid ring_in_data* ring_in_first ring_out_ready}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_in_first ring_out_ready}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data* ring_out_first}]
 set_input_delay {*}$ring -max 3000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 3000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# reset pins
+# as in the functional mode, each pin feeds only the first stage of its reset synchronizer; that stage is a scan flop,
+# which takes SI and ignores D while scan_en is high, so the path keeps a bound of one tester period and no hold check;
+# the zero input delay only names the clock
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
+set_max_delay -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}] 10000
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# functional crossings from the ring clock
+# the request, clear and transfer paths from clk_ring registers end on the D pins of clk_core scan flops, which capture
+# SI and ignore D while scan_en is high (SDFHx1: QN = !(SE ? SI : D)); their hold check is cut and setup keeps the
+# period as its bound, while the chain hop, which ends on an SI pin, keeps its hold check and the 150 ps margin above
+set core_data_pins [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks clk_ring] -to $core_data_pins
