@@ -860,8 +860,10 @@ column, and the heap RAM stands in the channel.
 The gap comes from R07: with the macros abutting, the router reached each
 macro's ``read_data[0]`` pin, 0.224 um above its lower edge, on M4 beside the
 obstruction of the macro below, and left nine M4 spacing markers. A gap of at
-least 1.0 um (seven M4 tracks) leaves room for that wire, and a hard placement
-blockage closes each gap to cells. Every macro edge also falls between two row
+least 1.0 um (seven M4 tracks) leaves room for that wire. The rows are cut over
+each macro's width from 1.6 um below it to 1.6 um above it, so no row, tap cell
+or rail is left in a gap, and a hard placement blockage marks each gap as closed
+to cells. Every macro edge also falls between two row
 boundaries, at least 0.06 um from the followpin rail of the whole row beside
 it: in R08 the heap's lower edge stood 0.006 um above a row boundary, and the
 M2 rail of the row below ran 0.003 um into the heap's obstruction, a short.
@@ -899,8 +901,7 @@ between the two keep-outs. For R03 the heap's south edge is
 
 Each macro has a soft placement blockage of 4.32 um along its pin side only.
 Global placement keeps logic out of it, and hold buffers and repair can still
-use it. The rows are cut at the macro edges, and tap cells stand every 25 um
-along the rows.
+use it. Tap cells stand every 25 um along the rows.
 
 If the pixel pin gap and the west column are taller than the core, the
 southernmost score-line RAM moves into the channel below the heap. If the east

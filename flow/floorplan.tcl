@@ -223,9 +223,10 @@ foreach inst [$block getInsts] {
 }
 
 # rows and taps
-# rows are cut at the memories' edges, and the keep-outs are blockages on the pin side only
+# rows are cut over each memory's width from 1.6 um below it to 1.6 um above it, so that no row, tap or rail is left
+# in the gaps of a column (tapcell does not see placement blockages); the keep-outs are blockages on the pin side only
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 0 -halo_width_y 0
+  -halo_width_x 0 -halo_width_y 1.6
 
 # gaps between the memories of a column, closed to cells
 foreach gap $gap_blockages {
