@@ -31,7 +31,9 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design
+# the repair reads the routed nets' extracted parasitics; a margin of 10% on slew covers the difference between them and
+# sign-off's extraction
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 15
 
@@ -68,10 +70,33 @@ dict for {name net} $touched {
   odb::dbWire_destroy [$net getWire]
 }
 global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
-# the router runs on eight threads here, beside other runs
+# the router runs on eight threads here
 set_thread_count 8
+# a routed pin can lose its access point in the incremental route (DRT-1231, seen in R09 at a macro pin); the wire of
+# that pin's net is then taken up as well and the route runs again, at most three times
 if {[llength $changed]} {
-  detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    file delete $build_dir/6_eco_route.log
+    set failed [catch {tee -file $build_dir/6_eco_route.log \
+      detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1} message]
+    if {!$failed} break
+    set stream [open $build_dir/6_eco_route.log]
+    set route_log [read $stream]
+    close $stream
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error "detailed route failed: $message"
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "detailed route failed at $pin_name, which names no instance"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "eco: $pin_name has no access point, the wire of [$net getName] is taken up and the route runs again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 check_antennas -report_file $build_dir/6_eco_antenna.rpt
 if {![design_is_routed]} {
