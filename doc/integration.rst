@@ -232,9 +232,10 @@ every output drives 4 fF.
      - 2.5 ns
      - 5 ns
    * - ``scan_in``, ``scan_out`` (no data in this mode)
-     - ``clk_core``
+     - ``clk_core``; the ``scan_in`` of the chain that starts on ``clk_ring``
+       flops on ``clk_ring``
      - 590 ps
-     - 1,176 ps
+     - 1,176 ps (5 ns on ``clk_ring``)
 
 Every input pin meets a flop with at most a small gate before it, and every
 output pin is driven by a flop.

@@ -40,10 +40,35 @@ set_output_delay {*}$core -max 590 [get_ports {trk_ready feat_valid feat_data*}]
 set_output_delay {*}$core -min 0 [get_ports {trk_ready feat_valid feat_data*}]
 
 # scan ports
-# scan_in and scan_out carry no data in this mode; they are timed against the core clock so that
-# every endpoint keeps a check, and the chain that starts on ring flops falls under the crossing bound
-set_input_delay {*}$core -max 590 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+# scan_in and scan_out carry no data in this mode; they are timed so that every endpoint keeps a check. The chain
+# whose first flops are clk_ring flops takes its scan input on the ring clock, since a core-clock budget counts the
+# core tree's latency into a path that ends on a ring flop (-59 ps at global route in R10); before stitching no scan
+# input reaches a register, and all are timed on the core clock
+set ring_data_pins {}
+foreach pin [all_registers -clock clk_ring -data_pins] {
+  lappend ring_data_pins [get_full_name $pin]
+}
+set ring_scan_inputs {}
+set core_scan_inputs {}
+foreach port [get_ports scan_in*] {
+  set on_ring 0
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    if {[get_full_name $pin] in $ring_data_pins} {
+      set on_ring 1
+    }
+  }
+  if {$on_ring} {
+    lappend ring_scan_inputs $port
+  } else {
+    lappend core_scan_inputs $port
+  }
+}
+set_input_delay {*}$core -max 590 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+if {[llength $ring_scan_inputs]} {
+  set_input_delay {*}[at_mean_arrival clk_ring] -max 590 $ring_scan_inputs
+  set_input_delay {*}[at_mean_arrival clk_ring] -min 0 $ring_scan_inputs
+}
 set_output_delay {*}$core -max 590 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
