@@ -74,12 +74,18 @@ global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestio
 set_thread_count 8
 # a routed pin can lose its access point in the incremental route (DRT-1231, seen in R09 at a macro pin); the wire of
 # that pin's net is then taken up as well and the route runs again, at most three times
+proc eco_route {} {
+  detailed_route -output_drc $::build_dir/6_eco_drc.rpt -verbose 1
+}
 if {[llength $changed]} {
   for {set attempt 1} {1} {incr attempt} {
     file delete $build_dir/6_eco_route.log
-    set failed [catch {tee -file $build_dir/6_eco_route.log \
-      detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1} message]
+    # tee takes the router's flags for its own, so the route runs inside a procedure
+    set failed [catch {tee -file $build_dir/6_eco_route.log eco_route} message]
     if {!$failed} break
+    if {![file exists $build_dir/6_eco_route.log]} {
+      error "detailed route failed before it wrote its log: $message"
+    }
     set stream [open $build_dir/6_eco_route.log]
     set route_log [read $stream]
     close $stream
