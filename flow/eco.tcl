@@ -7,11 +7,12 @@ unset_case_analysis [get_ports scan_en]
 
 # the chain hop from the last clk_ring flop to the first clk_core flop needs the shift mode's 150 ps of hold
 # margin for skew between the clock pins; the functional constraints cut hold between the clocks, so the flow
-# times that hop here, while the functional crossings, which all end on D pins, stay cut
+# times that hop here, while the functional crossings, which all end on D pins, stay cut; with 160 ps here the hop
+# still missed by 16.0 ps at FF in the sign-off run of R10, so the flow repairs it for 200 ps
 unset_path_exceptions -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_ring] \
   -to [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "lib_pin_name == D"]
-set_clock_uncertainty -hold 160 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 200 -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set block [ord::get_db_block]
 
 # parasitics of the routed layout
@@ -31,11 +32,35 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# scan output buffers
+# buffer_ports leaves out the scan outputs, which the functional constraints hold at 0 through their AND gates, so
+# each gets its buffer here, placed at its pin and legalized with the other new cells
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set index [regsub -all {\D} [$bterm getName] ""]
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+  set gate_net [odb::dbNet_create $block scan_out_gate_net_$index]
+  $driver disconnect
+  $driver connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $net
+  lassign [$driver getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$bterm getName] buffered after [[$driver getInst] getName]"
+}
+
 # the repair reads the routed nets' extracted parasitics; a margin of 10% on slew covers the difference between them and
-# sign-off's extraction
+# sign-off's extraction, and a hold margin of 25 ps the 15 ps by which R10's sign-off read a port path at FF below the
+# flow's figure
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 25
 
 set changed {}
 set locked {}
