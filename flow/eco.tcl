@@ -55,6 +55,40 @@ foreach bterm [$block getBTerms] {
   puts "eco: [$bterm getName] buffered after [[$driver getInst] getName]"
 }
 
+# memory clock pins far from their leaf driver
+# the clock tree hangs each memory's clock pin on the nearest leaf of its own tree, and in R10 the ends memory in the
+# north-east corner landed on the pixel port's leaf 68 um away, whose flops then saw 68.7 ps of clock slew at TT
+# against 60; a memory pin more than 30 um from its driver gets a driver of its own, fed from the leaf driver's input
+# and placed beside it, so that its latency stays that of the leaf
+set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split 0
+set old_clock_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_pin [$inst findITerm clk]
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [ord::dbu_to_microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
+  if {$distance <= 30.0} continue
+  set feed [[[$driver getInst] findITerm A] getNet]
+  # the leaf's wire still runs to the memory pin, so it is taken up and routed again
+  lappend old_clock_nets $net
+  set buffer [odb::dbInst_create $block $clock_master clock_macro_buffer_$split]
+  set macro_net [odb::dbNet_create $block clock_macro_net_$split]
+  $macro_net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $macro_net
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $macro_net
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: %s clock pin %.1f um from %s gets %s" [$inst getName] $distance [[$driver getInst] getName] [$buffer getName]]
+  incr split
+}
+
 # the repair reads the routed nets' extracted parasitics; a margin of 10% on slew covers the difference between them and
 # sign-off's extraction, and a hold margin of 25 ps the 15 ps by which R10's sign-off read a port path at FF below the
 # flow's figure
@@ -89,6 +123,11 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach net $old_clock_nets {
+  if {[$net getWire] ne "NULL"} {
+    dict set touched [$net getName] $net
   }
 }
 dict for {name net} $touched {
