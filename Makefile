@@ -135,7 +135,8 @@ bench:
 	signoff run signoff/gftt.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 # the whole sign-off: every stage, the project's own checks on the final database, then the command;
-# every check runs even when an earlier one fails
+# every check runs even when an earlier one fails; SIGNOFF_FLAGS=--record records the run's figures in runs/signoff.csv
+SIGNOFF_FLAGS ?=
 FINAL_ODB = $(PNR_BUILD)/6_final.odb
 signoff: finish
 	@failed=0; \
@@ -143,7 +144,7 @@ signoff: finish
 	             "check-scan SCAN_ODB=$(FINAL_ODB)" check-xprop; do \
 	  $(MAKE) $$check || { echo "FAILED: $$check"; failed=1; }; \
 	done; \
-	signoff run signoff/gftt.toml --out $(SIGNOFF_OUT)/gftt || failed=1; \
+	signoff run signoff/gftt.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gftt || failed=1; \
 	exit $$failed
 
 clean:

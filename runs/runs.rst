@@ -99,3 +99,24 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - 9 markers, 1 short
      - 8,154 um2 cells, 54.3%, 77.4 mW
      - r08_first_signoff.rst
+   * - R09
+     - 7552213
+     - ECO stage on R07's routed database
+     - +44.8 (before)
+     - 0
+     - -174.1 before repair (chain hop at 160 ps)
+     - n/a
+     - stopped: DRT-1231 at a macro pin by an abutting macro
+     - 11 slew and 348 hold buffers; no database written
+     - r09_eco_trial.rst
+   * - R10
+     - 9113894, f7c058d, ea6e3f0 (ECO)
+     - floorplan to GDS with macro gaps, ECO stage, whole sign-off
+     - +16.4 (sign-off, SS)
+     - 0
+     - -0.05 (func FF), -16.0 (shift FF, chain hop)
+     - 0
+     - 0 (routing and DRC pass)
+     - 8,188 um2 cells, 361,750 um of wire, 77.4 mW
+     - r10_second_pass.rst
+
