@@ -122,3 +122,9 @@ Diagnosis and the fixes in the ECO stage for R11 (commits b333e7d, c4a8189):
   R10's database that is the five memories of the east column above the
   candidate store, 45 to 78 um away. The clock-tree stage itself should place
   those drivers in the next pass.
+
+The routed block (``make picture`` on ``6_final.odb``; macros orange, pins
+red, signal wires blue), with the gaps between the macros of each column:
+
+.. image:: r10_route.png
+   :width: 150
