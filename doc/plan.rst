@@ -1120,11 +1120,26 @@ separate chip-level trees. The shift-mode constraints allow 150 ps of hold
 uncertainty from ``clk_ring`` to ``clk_core`` for this skew. The functional
 constraints cut hold between the two clocks, so the ECO stage after detailed
 routing restores the hold check from ``clk_ring`` to ``clk_core``, cuts it
-again for paths that end on D pins (the functional crossings), and sets
-160 ps of hold uncertainty on the pair, 10 ps more than the shift mode's
-150 ps. Hold is then repaired with a 15 ps margin on the routed parasitics. New
-and resized cells are legalized with every other cell locked, and the nets on
-them are routed again.
+again for paths that end on D pins of ``clk_core`` flops (the functional
+crossings), and sets 200 ps of hold uncertainty on the pair, 50 ps more than
+the shift mode's 150 ps: with 160 ps the hop was 16.0 ps short at FF in R10's
+sign-off run. In the shift mode itself the same crossings into D pins have no
+hold check, since a scan flop ignores D while ``scan_en`` is high.
+
+The ECO stage, on the routed database and the route stage's extracted
+parasitics at SS and FF, then
+
+- buffers each ``scan_out`` after its AND gate (``buffer_ports`` in placement
+  leaves out outputs that case analysis holds);
+- gives each memory clock pin more than 30 um from its leaf driver a BUFx12
+  of its own beside that driver, fed from the driver's input (in R10 the
+  east-column memories hung on leaves 45 to 78 um away, and two pixel-port
+  leaves broke the clock slew limit);
+- repairs slew with a 10% margin, setup, and hold with a 25 ps margin.
+
+New and resized cells are legalized with every other cell locked, and the
+nets on them are routed again; a route that loses a pin's access point
+(DRT-1231) takes up that pin's net too and runs again, at most three times.
 
 Timing budgets
 --------------
