@@ -1135,7 +1135,11 @@ parasitics at SS and FF, then
   of its own beside that driver, fed from the driver's input (in R10 the
   east-column memories hung on leaves 45 to 78 um away, and two pixel-port
   leaves broke the clock slew limit);
-- repairs slew with a 10% margin, setup, and hold with a 25 ps margin.
+- gives the registers that the data inputs reach 25 ps of hold uncertainty
+  in place of 10 (R10's sign-off read a port path at FF 15 ps below the
+  flow's figure; a 25 ps margin on every path took 7,712 hold buffers in a
+  first try of R11, which was stopped);
+- repairs slew with a 10% margin, setup, and hold with a 15 ps margin.
 
 New and resized cells are legalized with every other cell locked, and the
 nets on them are routed again; a route that loses a pin's access point

@@ -89,12 +89,23 @@ foreach inst [$block getInsts] {
   incr split
 }
 
+# port registers
+# R10's sign-off read a port path at FF 15 ps below the flow's figure, so the registers that the data inputs reach get
+# 25 ps of hold uncertainty here in place of 10; a margin of 25 ps on every path took 7,712 hold buffers in a first try
+set port_clock_pins {}
+foreach pin [get_fanout -from [get_ports -quiet {pix_* trk_* feat_ready ring_in_* ring_out_ready scan_in*}] -endpoints_only -flat] {
+  foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+    dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+  }
+}
+set_clock_uncertainty -hold 25 [dict values $port_clock_pins]
+puts "eco: [dict size $port_clock_pins] port registers get 25 ps of hold uncertainty"
+
 # the repair reads the routed nets' extracted parasitics; a margin of 10% on slew covers the difference between them and
-# sign-off's extraction, and a hold margin of 25 ps the 15 ps by which R10's sign-off read a port path at FF below the
-# flow's figure
+# sign-off's extraction
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 25
+repair_timing -hold -hold_margin 15
 
 set changed {}
 set locked {}
