@@ -119,4 +119,13 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - 0 (routing and DRC pass)
      - 8,188 um2 cells, 361,750 um of wire, 77.4 mW
      - r10_second_pass.rst
-
+   * - R11
+     - 34d2f8b to 290072a (ECO stage only)
+     - floorplan to ECO route; not finished at this commit
+     - +79.5 (route, flow's figure)
+     - 0
+     - +1.3 (route, flow's figure)
+     - 0
+     - 0 after detailed route; ECO route stopped once at DRT-1231
+     - 720 new or resized cells in the ECO stage
+     - r11_third_pass.rst
