@@ -56,3 +56,19 @@ The pin is a scan-enable pin of a flop that the ECO stage did not change; its
 net is a branch of the ``scan_en`` buffer tree. The stage took up that net's
 wire and ran the route again in the same session (1,017 markers after the
 first iteration).
+
+The second route in the same session went 1,017, 405, 410, 206, then 203
+markers, and stayed at 203 to the router's 64th iteration (42 minutes). From
+``build/pnr/6_eco_drc.rpt``: 160 metal spacing, 34 shorts, 6 cut spacing and
+3 end-of-line markers, most of them between clock nets of the tree (for
+example ``clknet_0_u_score.gated_clk_band_4``, ``clock_tree_3_1``) and the
+VDD and VSS rails or their neighbours. The first route of R10's ECO stage,
+with 350 new cells and no clock change, ended with none.
+
+Diagnosis so far (read from the report, not tested): the memory clock
+drivers move three upper-level clock nets, which carry the tree's
+non-default rule, and the route that runs again in the same session after
+DRT-1231 starts from the first attempt's partial wiring. Next: take the
+memory clock drivers into the clock-tree stage, where the tree is routed
+with everything else, and run a route that follows DRT-1231 in a session of
+its own.

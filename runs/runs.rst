@@ -121,11 +121,11 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - r10_second_pass.rst
    * - R11
      - 34d2f8b to 290072a (ECO stage only)
-     - floorplan to ECO route; not finished at this commit
+     - floorplan to ECO route; the ECO route ended with 203 markers
      - +79.5 (route, flow's figure)
      - 0
      - +1.3 (route, flow's figure)
      - 0
-     - 0 after detailed route; ECO route stopped once at DRT-1231
+     - 0 after detailed route; 203 after the ECO route (DRT-1231, then a retry)
      - 720 new or resized cells in the ECO stage
      - r11_third_pass.rst

@@ -30,7 +30,7 @@ The block is not signed off. The latest whole sign-off run (`signoff run signoff
 
 Closed: the specification, reference model and review tables; the RTL, frozen at commit 658d8f6 (WINDOW 3); the self-checking bench (ten runs, all pass on the RTL and on the synthesized and final netlists; mutants and coverage pass in sign-off); equivalence of the final netlist with the synthesized one and with the RTL; crossings, structure, DRC, LVS, routing, macros, power grid, static IR drop, placement, parasitics, constraints; the library build and list check; synthesis, floorplan with gaps between the macros of a column, power grid, placement with tie cells and port buffers, scan stitching, clock tree, routing, the ECO stage and GDS; the own checks for scan shift, four-state start-up, skew, Vt share and floorplan.
 
-Open: the items in `signoff/pending`. The ECO stage now carries a fix for each (scan-output buffers, 200 ps of hold uncertainty on the chain hop, 25 ps of hold uncertainty on the port registers, a driver of its own for a memory clock pin far from its leaf). Run R11, which applies them to a fresh routed database, had not finished at this commit: its ECO route stopped once with DRT-1231 on a scan-enable pin that the stage had not touched and was running again ([runs/r11_third_pass.rst](runs/r11_third_pass.rst)). `make signoff` ran from a clean checkout for R10, with the ECO stage updated between stages as the record says. A later RTL change needs a reason from a report, a review or a failing test.
+Open: the items in `signoff/pending`. The ECO stage now carries a fix for each (scan-output buffers, 200 ps of hold uncertainty on the chain hop, 25 ps of hold uncertainty on the port registers, a driver of its own for a memory clock pin far from its leaf). Run R11 applied them to a fresh routed database (clean after detailed routing), but its ECO route stopped once with DRT-1231 on a scan-enable pin that the stage had not touched, and the route that ran again in the same session ended with 203 markers, most between clock nets and the rails ([runs/r11_third_pass.rst](runs/r11_third_pass.rst)); the sign-off figures above therefore stay those of R10, and the ECO stage's clock change and its retry need rework. `make signoff` ran from a clean checkout for R10, with the ECO stage updated between stages as the record says. A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Use
 
