@@ -65,10 +65,84 @@ example ``clknet_0_u_score.gated_clk_band_4``, ``clock_tree_3_1``) and the
 VDD and VSS rails or their neighbours. The first route of R10's ECO stage,
 with 350 new cells and no clock change, ended with none.
 
-Diagnosis so far (read from the report, not tested): the memory clock
-drivers move three upper-level clock nets, which carry the tree's
-non-default rule, and the route that runs again in the same session after
-DRT-1231 starts from the first attempt's partial wiring. Next: take the
+The router's markers are judged against the clock tree's non-default rule
+(double spacing). Sign-off runs the router's checker afresh with the
+technology LEF's rules and traces every wire, via and pin of the final
+layout; it found no marker, no open and no short in this layout (below), and
+notes that nets with a non-default rule were held to the LEF's spacing, not
+to that rule's. The 203 markers are therefore taken to be misses of the
+non-default rule on clock nets, left in the layout; this was read from the
+two reports and not checked marker by marker. Next: take the
 memory clock drivers into the clock-tree stage, where the tree is routed
 with everything else, and run a route that follows DRT-1231 in a session of
 its own.
+
+After the ECO stage: setup +84.7 ps and hold +12.8 ps in the flow's own
+figures (with the extra hold uncertainty of the chain hop and the port
+registers); the finishing stage placed 650,001 fill cells and read setup
++49.9 ps and hold +27.3 ps at SS with ``scan_en`` at 0.
+
+Own checks on the final database, all pass::
+
+    check_cells: PASS: 11 files, 1317774 instances, 143 macros, 0 outside the list (0 masters)
+    floorplan check: pass
+    clk_core  SS        8592    442.1    520.6    492.3    78.5    139     -49.9  u_pixel_input.in_data[4]$_DFF_P_/CLK (pix_data[4])
+    clk_core  FF        8592    281.4    332.3    314.2    51.0    139     -32.5  u_pixel_input.in_data[4]$_DFF_P_/CLK (pix_data[4])
+    check_vt: PASS: SLVT 5.73% of cells, at most 32%
+    scan_shift: PASS: 8 chains, 1359 shift cycles
+    xprop: 3705 samples, 0 unknown control output values, pix_ready high in 2740 core cycles
+
+Sign-off
+--------
+
+``signoff run signoff/gftt.toml --record`` (from ``make signoff
+SIGNOFF_FLAGS=--record``), 1,340 s::
+
+    SIGNOFF FAIL gftt (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every item of the three failed checks passes; each fails only on the pending
+rows of R10, under which nothing fails any more, for example::
+
+    fail pending/hold/func/FF: nothing fails under the pending row gftt:slack:hold/func/FF: remove the row
+    slew/func/TT pass 53.951 ps (at most 60), u_pixel_input.in_data[3]$_DFF_P_/CLK; 0 of 8820 pins over
+    port_buffers pass 0 ports meet logic with no buffer or pad between
+    hold/func/FF pass 0.001783 ns (at least 0), u_score.u_isqrt.g_stage[3].g_more.rest[22]$_DFF_P_/QN to ...
+    hold/shift/FF pass 0.001783 ns (at least 0), ...
+    rules pass 0 violations
+    shorts pass 0 shorts
+
+Figures (``runs/signoff.csv``): setup +55.1 ps at SS, +218 ps at TT and
++303 ps at FF; hold +27.2 ps at SS, +10.7 ps at TT and +1.8 ps at FF in both
+modes; clock skew 78.5 ps; port registers 49.9 ps from the mean arrival;
+clock slew 54.0 ps at TT; IR drop 0.80% (5.6 mV) at 77.5 mW; 8,216 um2 of
+cells (54.4% with the macros); 361,987 um of wire. The pending rows were then
+removed (commit bc37898), and the whole sign-off ran again on the same
+database (R12).
+
+The routed block of R11 (``make picture`` on ``6_final.odb``; macros
+orange, pins red, signal wires blue):
+
+.. image:: r11_route.png
+   :width: 150
+
+R12: the whole sign-off on R11's database, with the pending list empty
+--------------------------------------------------------------------
+
+``signoff run signoff/gftt.toml --out build/signoff/final`` in the same
+checkout, updated to commit bc37898 (empty ``signoff/pending``, R11's
+``runs/signoff.csv``; no stage input changed), 1,361 s::
+
+    PASS  electrical   13 of 13 items passed, 551 s
+    PASS  slack        36 of 36 items passed, 565 s
+    PASS  clocks       16 of 16 items passed, 904 s
+    PASS  drc          3 of 3 items passed, 1122 s
+    PASS  routing      6 of 6 items passed, 1361 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gftt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not applicable, with the command's reasons: frozen (the configuration
+freezes nothing), antenna (the kit has no antenna rules), rebuilt (no view is
+listed), levels (no hardened block), faults (none listed). The DRC deck ran
+on 93 of the die's 462 windows, as the command chooses them; the memories are
+black boxes taken as their LEF pins, with typical timing views only.
+

@@ -121,11 +121,21 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - r10_second_pass.rst
    * - R11
      - 34d2f8b to 290072a (ECO stage only)
-     - floorplan to ECO route; the ECO route ended with 203 markers
-     - +79.5 (route, flow's figure)
+     - floorplan to GDS with the ECO fixes of R10, whole sign-off with --record
+     - +55.1 (sign-off, SS)
      - 0
-     - +1.3 (route, flow's figure)
+     - +1.8 (sign-off, FF)
      - 0
-     - 0 after detailed route; 203 after the ECO route (DRT-1231, then a retry)
-     - 720 new or resized cells in the ECO stage
+     - sign-off: 0; router's own report after the ECO route: 203 (non-default rule)
+     - 8,216 um2 cells, 361,987 um of wire, 77.5 mW; every check passes, stale pending rows fail
+     - r11_third_pass.rst
+   * - R12
+     - bc37898
+     - whole sign-off on R11's database, pending list empty
+     - +55.1 (sign-off, SS)
+     - 0
+     - +1.8 (sign-off, FF)
+     - 0
+     - 0 (routing and DRC pass)
+     - SIGNOFF PASS: 29 checks pass, 5 not applicable
      - r11_third_pass.rst
