@@ -5,10 +5,10 @@ A clean checkout of commit 34d2f8b (``build/`` a link to an empty folder)
 ran ``make groute``; the checkout was then updated to commits that change
 only the ECO stage (ea6e3f0, b333e7d, c4a8189), and ``make signoff`` went on
 from detailed routing. After the first ECO try (below) the checkout was
-updated to 290072a, which again changes only the ECO stage and the
-documents, and ``make signoff SIGNOFF_FLAGS=--record`` went on from the ECO
-stage. Every stage's inputs are therefore those of commit 290072a. RTL of
-commit 658d8f6.
+updated to 290072a, and ``make signoff SIGNOFF_FLAGS=--record`` went on
+from the ECO stage. From 34d2f8b to 290072a only ``flow/eco.tcl``, the
+Makefile's sign-off flags, ``signoff/pending`` and documents changed, so
+every stage's inputs are those of commit 290072a. RTL of commit 658d8f6.
 
 Changes against R10
 -------------------
