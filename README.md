@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is signed off: `signoff run signoff/gftt.toml` (run R12, on the database of run R11, which `make signoff` built in a clean checkout; flow scripts of commit 290072a, RTL of commit 658d8f6, repository at commit bc37898) ended in `SIGNOFF PASS gftt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with `signoff/pending` empty. The figures below are R11's sign-off figures (`runs/signoff.csv`), and R12 read the same setup and hold slack; records are in [runs/](runs/runs.rst).
+The block is signed off: `signoff run signoff/gftt.toml` (run R12, on the database of run R11, which `make signoff` built in a clean checkout; flow scripts of commit 290072a, RTL of commit 658d8f6, repository at commit bc37898) ended in `SIGNOFF PASS gftt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with `signoff/pending` empty. The figures below are R11's sign-off figures (`runs/signoff.csv`), and R12 read the same setup and hold slack; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (9 steps, 0 failed) in a clean clone with an empty HOME at commit 1e5d5ae; later commits change only records.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
