@@ -65,17 +65,37 @@ example ``clknet_0_u_score.gated_clk_band_4``, ``clock_tree_3_1``) and the
 VDD and VSS rails or their neighbours. The first route of R10's ECO stage,
 with 350 new cells and no clock change, ended with none.
 
-The router's markers are judged against the clock tree's non-default rule
-(double spacing). Sign-off runs the router's checker afresh with the
-technology LEF's rules and traces every wire, via and pin of the final
-layout; it found no marker, no open and no short in this layout (below), and
-notes that nets with a non-default rule were held to the LEF's spacing, not
-to that rule's. The 203 markers are therefore taken to be misses of the
-non-default rule on clock nets, left in the layout; this was read from the
-two reports and not checked marker by marker. Next: take the
-memory clock drivers into the clock-tree stage, where the tree is routed
-with everything else, and run a route that follows DRT-1231 in a session of
-its own.
+Sign-off runs the router's checker afresh with the technology LEF's rules
+and traces every wire, via and pin of the final layout; it found no marker,
+no open and no short in this layout (below), and notes that nets with a
+non-default rule were held to the LEF's spacing, not to that rule's.
+
+The 203 markers were then sorted by their sources: 157 metal spacing
+markers and 3 end-of-line markers on clock nets (106 of them against the
+VDD or VSS rails), 3 spacing markers between other nets and the rails, 6
+cut spacing markers, and 34 shorts, 25 of them between two signal nets, most
+of them a net that the ECO stage had added (for example ``net2302`` and
+``net11821`` on M2 at 49.96, 191.11 um). The shorts are not misses of the
+non-default rule, so the first reading above (all 203 misses of that rule)
+was wrong. A probe (``runs/probes/router_markers.tcl``) then ran the router's
+own checker over the whole of the saved ``6_final.odb`` (4 threads, 3 min
+47 s), and ``runs/probes/compare_markers.py`` set its markers beside the
+203::
+
+    router report: 203 markers {'Short': 34, 'Metal Spacing': 160, 'Lef58CutSpacingTable': 6, 'Lef58EolKeepOut': 3}
+    fresh check:   37 markers {'Metal Spacing': 4, 'Lef58EolKeepOut': 28, 'Min Width': 3, 'Lef58SpacingEndOfLine': 1, 'Corner Spacing': 1}
+    router markers found again by the fresh check: 0
+
+None of the router's 203 markers is found again in the saved layout,
+``6_eco.odb`` gave the same answer in the box around the first short, and
+the comparison found all 203 when the router's report was set beside itself.
+Of the fresh check's own 37 markers, 25 lie on one line at y = 55.0 um;
+sign-off runs the same checker in strips at two gcell grids and reports no
+violation. Why the router's last iteration reports markers that its own
+checker does not find in the database that it wrote was not found. Next:
+take the memory clock drivers into the clock-tree stage, so that the ECO
+route changes no clock net, and run a route that follows DRT-1231 in a
+session of its own.
 
 After the ECO stage: setup +84.7 ps and hold +12.8 ps in the flow's own
 figures (with the extra hold uncertainty of the chain hop and the port

@@ -126,7 +126,7 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - 0
      - +1.8 (sign-off, FF)
      - 0
-     - sign-off: 0; router's own report after the ECO route: 203 (non-default rule)
+     - sign-off: 0; router's own report after the ECO route: 203, none found again in the saved layout
      - 8,216 um2 cells, 361,987 um of wire, 77.5 mW; every check passes, stale pending rows fail
      - r11_third_pass.rst
    * - R12

@@ -32,7 +32,7 @@ Closed: the specification, reference model and review tables; the RTL, frozen at
 
 Open and known weaknesses:
 
-- The router's own report of R11's ECO route ends with 203 markers (160 spacing, 34 shorts, 9 cut and end-of-line), most on clock nets, which carry the tree's non-default rule (double spacing), next to the rails. Sign-off runs the router's checker afresh with the technology LEF's rules, holding those nets to the LEF's spacing, and traces every wire: it finds no marker, open or short. The markers are therefore taken to be misses of the non-default rule, which the clock nets do not meet there; this was read from the reports and not checked marker by marker. The incremental route had stopped once with DRT-1231 on a scan-enable pin that the ECO stage had not touched, and ran again in the same session ([runs/r11_third_pass.rst](runs/r11_third_pass.rst)).
+- The router's own report of R11's ECO route ends with 203 markers: 160 spacing and 3 end-of-line markers, nearly all on clock nets, 6 cut spacing markers and 34 shorts, 25 of them between two signal nets, mostly nets that the ECO stage added. The router's own checker, run afresh over the whole saved database (`runs/probes/router_markers.tcl`), finds none of the 203 again, and sign-off's routing and DRC checks find no marker, open or short; why the router's last iteration reports them was not found. The incremental route had stopped once with DRT-1231 on a scan-enable pin that the ECO stage had not touched, and ran again in the same session ([runs/r11_third_pass.rst](runs/r11_third_pass.rst)).
 - The memory clock drivers for the east column are added by the ECO stage, not by the clock-tree stage, which still hangs those memories on leaves 45 to 78 um away.
 - Hold at FF is +1.8 ps, skew 78.5 ps against 80 and the port registers 49.9 ps against 50: little margin.
 - R11 reached its database in three `make` invocations in one clean checkout, with the checkout updated between them only in ECO-stage scripts and documents; a single `make signoff` from a clean checkout of the final commit has not been run.
