@@ -139,3 +139,13 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - 0 (routing and DRC pass)
      - SIGNOFF PASS: 29 checks pass, 5 not applicable
      - r11_third_pass.rst
+   * - R13
+     - 387243f
+     - one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, GDS and whole sign-off
+     - +55.1 (sign-off, SS)
+     - 0
+     - +1.8 (sign-off, FF)
+     - 0
+     - sign-off: 0; router's own report after the ECO route: 203, as R11
+     - SIGNOFF PASS: 28 checks pass, 6 not applicable (record with --record); layout byte-identical to R11's
+     - r13_clean_signoff.rst

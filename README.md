@@ -8,34 +8,33 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is signed off: `signoff run signoff/gftt.toml` (run R12, on the database of run R11, which `make signoff` built in a clean checkout; flow scripts of commit 290072a, RTL of commit 658d8f6, repository at commit bc37898) ended in `SIGNOFF PASS gftt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, with `signoff/pending` empty. The figures below are R11's sign-off figures (`runs/signoff.csv`), and R12 read the same setup and hold slack; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (9 steps, 0 failed) in a clean clone with an empty HOME at commit 1e5d5ae; later commits change only records.
+The block is signed off: one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 387243f (run R13; RTL of commit 658d8f6) built every stage to GDS, ECO included, passed every own check on the final database and ended in `SIGNOFF PASS gftt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (the record check does not apply in a run that records), with `signoff/pending` empty. Its layout and figures are byte for byte those of run R11, whose database the whole sign-off R12 had already passed (`SIGNOFF PASS gftt: 29 passed`, record check included). The figures below are from `runs/signoff.csv`, written by R11 and rewritten unchanged by R13; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (9 steps, 0 failed) in a clean clone with an empty HOME at commit 1e5d5ae; later commits change only records and the probe scripts under `runs/probes/`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1,176 ps, 35 ps uncertainty, 5% OCV | +55.1 ps at SS, +218 ps at TT, +303 ps at FF (sign-off, extracted) | R11 | met |
-| hold at SS and FF | 10 ps uncertainty | +27.2 ps at SS, +1.8 ps at FF, in both modes | R11 | met |
-| core-domain skew | at most 80 ps | 78.5 ps (sign-off and own check, SS) | R11 | met |
-| port registers from the mean clock arrival | within 50 ps | 49.9 ps at SS (sign-off and own check) | R11 | met |
-| clock slew at register pins | 60 ps at TT | 54.0 ps | R11 | met |
-| pixel cycles, four-camera 192x64 workload | at least 95% | 98.13% | R11 (bench `+test=workload`) | met |
-| size | about 50,000 cells, WINDOW 3 to 7 | 52,946 cells synthesized (49,854 without buffers and ties) | R11 | met |
-| SLVT share | at most 32% of cells | 5.73% of the final cells | R11 | met |
-| utilization of the synthesized netlist | 52% | 52.00% | R11 | met |
-| outline | 4:1 strip | 102.33 x 409.05 um core (3.997) | R11 | met |
-| scan | eight chains balanced within one flop | 1,102 or 1,103 flops; shift simulation passes on the final database | R11 | met |
-| cell list | no cell outside the approved list | passes on the netlist and every database, final included | R11 | met |
-| routing | no marker, no open or short | sign-off's routing and DRC checks pass | R11 | met |
-| static IR drop | at most 2% a rail | 0.80% (5.6 mV) at 77.5 mW of workload power, macro power estimated | R11 | met |
-| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, 5 not applicable | R12 | met |
+| core clock, setup at SS | 1,176 ps, 35 ps uncertainty, 5% OCV | +55.1 ps at SS, +218 ps at TT, +303 ps at FF (sign-off, extracted) | R11, R13 | met |
+| hold at SS and FF | 10 ps uncertainty | +27.2 ps at SS, +1.8 ps at FF, in both modes | R11, R13 | met |
+| core-domain skew | at most 80 ps | 78.5 ps (sign-off and own check, SS) | R11, R13 | met |
+| port registers from the mean clock arrival | within 50 ps | 49.9 ps at SS (sign-off and own check) | R11, R13 | met |
+| clock slew at register pins | 60 ps at TT | 54.0 ps | R11, R13 | met |
+| pixel cycles, four-camera 192x64 workload | at least 95% | 98.13% | R11, R13 (bench `+test=workload`) | met |
+| size | about 50,000 cells, WINDOW 3 to 7 | 52,946 cells synthesized (49,854 without buffers and ties) | R11, R13 | met |
+| SLVT share | at most 32% of cells | 5.73% of the final cells | R11, R13 | met |
+| utilization of the synthesized netlist | 52% | 52.00% | R11, R13 | met |
+| outline | 4:1 strip | 102.33 x 409.05 um core (3.997) | R11, R13 | met |
+| scan | eight chains balanced within one flop | 1,102 or 1,103 flops; shift simulation passes on the final database | R11, R13 | met |
+| cell list | no cell outside the approved list | passes on the netlist and every database, final included | R11, R13 | met |
+| routing | no marker, no open or short | sign-off's routing and DRC checks pass | R11, R13 | met |
+| static IR drop | at most 2% a rail | 0.80% (5.6 mV) at 77.5 mW of workload power, macro power estimated | R11, R13 | met |
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, 5 not applicable (R12); 28 pass, 6 not applicable with `--record` (R13) | R12, R13 | met |
 
 Closed: the specification, reference model and review tables; the RTL, frozen at commit 658d8f6 (WINDOW 3); the self-checking bench (ten runs, all pass on the RTL and on the synthesized and final netlists; mutants and coverage pass in sign-off); equivalence of the final netlist with the synthesized one and with the RTL; crossings, structure, DRC, LVS, routing, macros, power grid, static IR drop, placement, parasitics, timing in both modes at SS, TT and FF, clocks, electrical rules, constraints; the library build and list check; synthesis, floorplan with gaps between the macros of a column, power grid, placement with tie cells and port buffers, scan stitching, clock tree, routing, the ECO stage and GDS; the own checks for scan shift, four-state start-up, skew, Vt share and floorplan.
 
 Open and known weaknesses:
 
-- The router's own report of R11's ECO route ends with 203 markers: 160 spacing and 3 end-of-line markers, nearly all on clock nets, 6 cut spacing markers and 34 shorts, 25 of them between two signal nets, mostly nets that the ECO stage added. The router's own checker, run afresh over the whole saved database (`runs/probes/router_markers.tcl`), finds none of the 203 again, and sign-off's routing and DRC checks find no marker, open or short; why the router's last iteration reports them was not found. The incremental route had stopped once with DRT-1231 on a scan-enable pin that the ECO stage had not touched, and ran again in the same session ([runs/r11_third_pass.rst](runs/r11_third_pass.rst)).
+- The router's own report of the ECO route (R11, and R13 again) ends with 203 markers: 160 spacing and 3 end-of-line markers, nearly all on clock nets, 6 cut spacing markers and 34 shorts, 25 of them between two signal nets, mostly nets that the ECO stage added. The router's own checker, run afresh over the whole saved database (`runs/probes/router_markers.tcl`), finds none of the 203 again, and sign-off's routing and DRC checks find no marker, open or short; why the router's last iteration reports them was not found. The incremental route had stopped once with DRT-1231 on a scan-enable pin that the ECO stage had not touched, and ran again in the same session ([runs/r11_third_pass.rst](runs/r11_third_pass.rst)).
 - The memory clock drivers for the east column are added by the ECO stage, not by the clock-tree stage, which still hangs those memories on leaves 45 to 78 um away.
 - Hold at FF is +1.8 ps, skew 78.5 ps against 80 and the port registers 49.9 ps against 50: little margin.
-- R11 reached its database in three `make` invocations in one clean checkout, with the checkout updated between them only in ECO-stage scripts and documents; a single `make signoff` from a clean checkout of the final commit has not been run.
 - The timing views of the memories are typical only, and their power is the specification's estimate.
 
 A later RTL change needs a reason from a report, a review or a failing test.
