@@ -149,3 +149,13 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - sign-off: 0; router's own report after the ECO route: 203, as R11
      - SIGNOFF PASS: 28 checks pass, 6 not applicable (record with --record); layout byte-identical to R11's
      - r13_clean_signoff.rst
+   * - R14
+     - 387243f with ``runs/r14_trial_macro_clock.patch`` (trial)
+     - memory clock drivers in the clock-tree stage; through detailed route, ECO route not ended in the record
+     - +84.17 (detailed route, extracted, flow)
+     - 0
+     - +1.17 (detailed route, flow)
+     - 0
+     - detailed route: 0
+     - 726 ECO cells, no clock change in the ECO stage
+     - r14_trial_macro_clock.rst

@@ -33,7 +33,7 @@ Closed: the specification, reference model and review tables; the RTL, frozen at
 Open and known weaknesses:
 
 - The router's own report of the ECO route (R11, and R13 again) ends with 203 markers: 160 spacing and 3 end-of-line markers, nearly all on clock nets, 6 cut spacing markers and 34 shorts, 25 of them between two signal nets, mostly nets that the ECO stage added. The router's own checker, run afresh over the whole saved database (`runs/probes/router_markers.tcl`), finds none of the 203 again, and sign-off's routing and DRC checks find no marker, open or short; why the router's last iteration reports them was not found. The incremental route had stopped once with DRT-1231 on a scan-enable pin that the ECO stage had not touched, and ran again in the same session ([runs/r11_third_pass.rst](runs/r11_third_pass.rst)).
-- The memory clock drivers for the east column are added by the ECO stage, not by the clock-tree stage, which still hangs those memories on leaves 45 to 78 um away.
+- The memory clock drivers for the east column are added by the ECO stage, not by the clock-tree stage, which still hangs those memories on leaves 45 to 78 um away. A trial that builds them in the clock-tree stage (R14, [runs/r14_trial_macro_clock.rst](runs/r14_trial_macro_clock.rst)) matched the signed-off flow through detailed routing; its ECO route had not ended when it was recorded, and the change is not in the signed-off flow.
 - Hold at FF is +1.8 ps, skew 78.5 ps against 80 and the port registers 49.9 ps against 50: little margin.
 - The timing views of the memories are typical only, and their power is the specification's estimate.
 
