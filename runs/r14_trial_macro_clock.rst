@@ -58,9 +58,10 @@ from its driver now), buffered the eight scan outputs, set the 25 ps of hold
 uncertainty on 297 port registers and made 726 new or resized cells (R13:
 720, with 5 memory clock drivers). Before its repair the flow read setup
 +84.17 ps and hold -196.51 ps (the chain hop at 200 ps of uncertainty; R13:
--195.75 ps). Its incremental route was still in its first iteration (492
-markers at 60%) when this record was written; its end, the router's final
-markers and the later stages were not seen in this trial.
+-195.75 ps). Its incremental route read 833 markers after the first iteration and 193
+after the second (R13: 799 and 200, then DRT-1231 in the third), and was in
+its third iteration, 45 minutes in, when this record was written; its end,
+the router's final markers and the later stages were not seen in this trial.
 
 Reading
 -------
