@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is signed off: one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 387243f (run R13; RTL of commit 658d8f6) built every stage to GDS, ECO included, passed every own check on the final database and ended in `SIGNOFF PASS gftt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (the record check does not apply in a run that records), with `signoff/pending` empty. Its layout and figures are byte for byte those of run R11, whose database the whole sign-off R12 had already passed (`SIGNOFF PASS gftt: 29 passed`, record check included). The figures below are from `runs/signoff.csv`, written by R11 and rewritten unchanged by R13; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (9 steps, 0 failed, 21 min) in a clean clone with an empty HOME at commit 2cc930f.
+The block is signed off: one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 387243f (run R13; RTL of commit 658d8f6) built every stage to GDS, ECO included, passed every own check on the final database and ended in `SIGNOFF PASS gftt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (the record check does not apply in a run that records), with `signoff/pending` empty. Its layout and figures are byte for byte those of run R11, whose database the whole sign-off R12 had already passed (`SIGNOFF PASS gftt: 29 passed`, record check included). The figures below are from `runs/signoff.csv`, written by R11 and rewritten unchanged by R13; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (9 steps, 0 failed, 21 min) in a clean clone with an empty HOME at commit 2cc930f; later commits change only the README and records under `runs/`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
