@@ -1054,7 +1054,13 @@ that sits on a tap. The memory clock pins are taken off the clock before the
 tree is built and are then connected to the nearest leaf of the free register
 tree, so that they arrive with the registers around them. The tree builder
 would otherwise give them a tree of their own that arrives well before the
-registers.
+registers. A memory whose nearest leaf driver lies more than 30 um away gets
+a BUFx12 of its own, placed beside that driver and fed from its input, so
+that it keeps the leaf's latency and the leaf's registers keep their clock
+slew (in R10 the east-column memories hung on leaves 45 to 78 um away, and
+two pixel-port leaves broke the clock slew limit). Up to R13 the ECO stage
+added these drivers on the routed database; from R15 the clock-tree stage
+builds them, so that they are placed, legalized and routed with the tree.
 
 Each gate copy adds its own delay, and the tree builder does not balance the
 gated branches against the free ones. In R04 the tensor, score and acceptance
@@ -1131,10 +1137,10 @@ parasitics at SS and FF, then
 
 - buffers each ``scan_out`` after its AND gate (``buffer_ports`` in placement
   leaves out outputs that case analysis holds);
-- gives each memory clock pin more than 30 um from its leaf driver a BUFx12
-  of its own beside that driver, fed from the driver's input (in R10 the
-  east-column memories hung on leaves 45 to 78 um away, and two pixel-port
-  leaves broke the clock slew limit);
+- gives a memory clock pin that is still more than 30 um from its leaf
+  driver a BUFx12 of its own beside that driver, fed from the driver's input
+  (in the R14 trial the clock-tree stage had already given all five such
+  memories theirs, and this step found none);
 - gives the registers that the data inputs reach 25 ps of hold uncertainty
   in place of 10 (R10's sign-off read a port path at FF 15 ps below the
   flow's figure; a 25 ps margin on every path took 7,712 hold buffers in a

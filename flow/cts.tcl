@@ -208,6 +208,7 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || [dict exists $leaves [$net getName]]} continue
   dict set leaves [$net getName] [list $net [$driver getInst]]
 }
+set macro_drivers 0
 foreach entry $memory_pins {
   lassign $entry iterm old_net
   set pin_x [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]
@@ -228,8 +229,21 @@ foreach entry $memory_pins {
   if {$best eq ""} {
     error "no leaf of the register tree for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "clock: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] $best_distance]
+  if {$best_distance <= 30.0} {
+    $iterm connect $best
+    puts [format "clock: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] $best_distance]
+    continue
+  }
+  # a memory more than 30 um from the nearest leaf driver gets a driver of its own, fed from that driver's input and
+  # placed beside it, so that the memory keeps the leaf's latency and the leaf's registers keep their clock slew
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set buffer [place_buffer clock_macro_buffer_$macro_drivers {*}[lmap v [$leaf_driver getLocation] {ord::dbu_to_microns $v}]]
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  set macro_net [clock_net clock_macro_net_$macro_drivers]
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  incr macro_drivers
+  puts [format "clock: %s %.1f um from %s gets %s" [[$iterm getInst] getName] $best_distance [$leaf_driver getName] [$buffer getName]]
 }
 
 # constraints against the built tree

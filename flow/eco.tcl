@@ -56,10 +56,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # memory clock pins far from their leaf driver
-# the clock tree hangs each memory's clock pin on the nearest leaf of its own tree, and in R10 the ends memory in the
-# north-east corner landed on the pixel port's leaf 68 um away, whose flops then saw 68.7 ps of clock slew at TT
-# against 60; a memory pin more than 30 um from its driver gets a driver of its own, fed from the leaf driver's input
-# and placed beside it, so that its latency stays that of the leaf
+# in R10 the ends memory in the north-east corner hung on the pixel port's leaf 68 um away, whose flops then saw
+# 68.7 ps of clock slew at TT against 60; the clock-tree stage now gives a memory more than 30 um from its leaf
+# driver a driver of its own (clock_macro_buffer_N), and this stage skips those; a memory pin that is still more
+# than 30 um from its driver here gets one too, fed from the leaf driver's input and placed beside it
 set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set split 0
 set old_clock_nets {}
@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm clk]
   set net [$clock_pin getNet]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
+  if {$driver eq "NULL" || [string match clock_macro_buffer* [[$driver getInst] getName]]} continue
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   lassign [$driver getAvgXY] found driver_x driver_y
   set distance [ord::dbu_to_microns [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
@@ -76,8 +76,8 @@ foreach inst [$block getInsts] {
   set feed [[[$driver getInst] findITerm A] getNet]
   # the leaf's wire still runs to the memory pin, so it is taken up and routed again
   lappend old_clock_nets $net
-  set buffer [odb::dbInst_create $block $clock_master clock_macro_buffer_$split]
-  set macro_net [odb::dbNet_create $block clock_macro_net_$split]
+  set buffer [odb::dbInst_create $block $clock_master clock_macro_eco_buffer_$split]
+  set macro_net [odb::dbNet_create $block clock_macro_eco_net_$split]
   $macro_net setSigType CLOCK
   $clock_pin disconnect
   $clock_pin connect $macro_net
