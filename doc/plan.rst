@@ -1139,7 +1139,7 @@ parasitics at SS and FF, then
   leaves out outputs that case analysis holds);
 - gives a memory clock pin that is still more than 30 um from its leaf
   driver a BUFx12 of its own beside that driver, fed from the driver's input
-  (in the R14 trial the clock-tree stage had already given all five such
+  (in R14 and R15 the clock-tree stage had already given all five such
   memories theirs, and this step found none);
 - gives the registers that the data inputs reach 25 ps of hold uncertainty
   in place of 10 (R10's sign-off read a port path at FF 15 ps below the

@@ -73,3 +73,7 @@ of the ECO route is not yet known: that needs the trial's ECO route to end,
 and then a whole ``make signoff`` of the changed flow before it can replace
 the signed-off one. Until then the signed-off flow stays that of commit
 387243f, and the README keeps this as an open weakness.
+
+The change of ``cts.tcl`` and ``eco.tcl`` was taken into the flow at commit
+95a6ec5, with the detailed route kept on twelve threads, and R15 signed it
+off from a clean checkout (``r15_clean_signoff.rst``).

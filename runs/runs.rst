@@ -159,3 +159,13 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - detailed route: 0
      - 726 ECO cells, no clock change in the ECO stage
      - r14_trial_macro_clock.rst
+   * - R15
+     - 95a6ec5
+     - memory clock drivers in the clock-tree stage; one ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, GDS and whole sign-off
+     - +60.7 (sign-off, SS)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - sign-off: 0; router's own report after the ECO route: 0
+     - 8,212 um2 cells, 361,927 um of wire, 77.5 mW; SIGNOFF PASS: 28 checks pass, 6 not applicable (record with --record)
+     - r15_clean_signoff.rst
