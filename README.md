@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is signed off: one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 95a6ec5 (run R15; RTL of commit 658d8f6) built every stage to GDS, ECO included, passed every own check on the final database and ended in `SIGNOFF PASS gftt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (the record check does not apply in a run that records), with `signoff/pending` empty. R15 builds the memory clock drivers in the clock-tree stage; the signed-off flow before it (commit 387243f, runs R11 to R13) added them in the ECO stage and passed sign-off too. The figures below are from `runs/signoff.csv`, written by R15, and from R15's own checks; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (9 steps, 0 failed, 20 min) in a clean clone with an empty HOME at commit 98cf741, on the machine that ran R15; the commits after it change the clock-tree and ECO scripts, the plan and the records, and the clock-tree stage is not among CI's steps.
+The block is signed off: one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 95a6ec5 (run R15; RTL of commit 658d8f6) built every stage to GDS, ECO included, passed every own check on the final database and ended in `SIGNOFF PASS gftt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (the record check does not apply in a run that records), with `signoff/pending` empty. R15 builds the memory clock drivers in the clock-tree stage; the signed-off flow before it (commit 387243f, runs R11 to R13) added them in the ECO stage and passed sign-off too. The figures below are from `runs/signoff.csv`, written by R15, and from R15's own checks; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (9 steps, 0 failed, 26 min) in a clean clone with an empty HOME at commit c31482a, on the machine that ran R15; the commit after it changes only the README.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -34,7 +34,7 @@ Open and known weaknesses:
 
 - The router's own checker, run afresh over the whole final database of R15 (`runs/probes/router_markers.tcl`), reports 43 markers, 35 of them on one line at y = 55.0 um on M2, where sign-off's routing check, which runs the same checker, reports none (R11's database gave 37). What the probe sees there was not found. Up to R13 the router's own report of the ECO route also ended with 203 markers that no later check found again; in R15, whose ECO stage changes no clock net, that report is empty ([runs/r15_clean_signoff.rst](runs/r15_clean_signoff.rst)).
 - Hold at FF is +3.4 ps, skew 75.8 ps against 80 and the port registers 48.3 ps against 50: little margin.
-- The mutants check passes with one survivor in control logic: `u_core_reset.stage_2` stuck at 1 in the reset branch of `u_line_buffer.ram_read` (rtl/line_buffer.sv, line 221). By reading the RTL, this mutant shows only after a core reset of one cycle, because the read requests are cleared in a reset's first cycle and the read register then loads 0 in its second. The specification holds `rst_core_n` low for at least four cycles, so no test within it can catch the mutant; this was reasoned and not proved by a tool, and no test was added.
+- The mutants check passes with one survivor in control logic: `u_core_reset.stage_2` stuck at 1 in the reset branch of `u_line_buffer.ram_read` (rtl/line_buffer.sv, line 221). From the RTL: `ram_read` feeds only `return_valid`, which the reset still clears, and the read requests (`want`) are cleared at a reset's first edge, so from its second edge the mutated register loads 0 as the original does. The mutant can therefore show only after a core reset of one cycle, and the specification holds `rst_core_n` low for at least four cycles, so no test within it can catch it. This was reasoned from the RTL, not proved by a tool, and no test was added.
 - The timing views of the memories are typical only, and their power is the specification's estimate.
 
 A later RTL change needs a reason from a report, a review or a failing test.
