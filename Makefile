@@ -30,7 +30,7 @@ SDC_FILES = flow/sdc/gftt_func.sdc flow/sdc/gftt_shift.sdc
 COMMON = flow/common.tcl $(wildcard flow/corners.tcl)
 
 .PHONY: all help lib synth floorplan pdn global place cts groute route eco finish views \
-        bench picture signoff ci-flow check-floorplan check-skew check-cells check-scan check-xprop check-vt clean FORCE
+        bench picture signoff ci-flow check-floorplan check-skew check-cells check-scan check-xprop check-vt check-reset-proof clean FORCE
 
 all: finish
 
@@ -114,6 +114,10 @@ check-scan: $(SCAN_ODB)
 # four-state start-up of the synthesized netlist
 check-xprop: $(SYNTH_NETLIST)
 	XPROP_BUILD_DIR=$(abspath $(SYNTH_BUILD))/xprop tests/xprop/run.sh $(SYNTH_NETLIST)
+
+# proof that the line buffer's read strobe needs no reset of its own under the specification's reset length
+check-reset-proof:
+	FORMAL_BUILD_DIR=$(abspath build/formal) python3 tests/formal/reset_proof.py
 
 VT_ODB ?= $(PNR_BUILD)/3_place.odb
 check-vt: $(VT_ODB)

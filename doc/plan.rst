@@ -1272,3 +1272,15 @@ on the synthesized and final netlists from random and all-ones starts.
    * - ``tracked``
      - sets of another camera, empty sets, words outside the frame, sets
        offered before the frame starts
+
+The mutants check of sign-off leaves one survivor in control logic: the core
+reset stuck inactive in the logic of ``u_line_buffer.ram_read`` alone. No run
+within this specification can catch it, and ``tests/formal/reset_proof.py``
+(``make check-reset-proof``, run in CI) proves why. For each bit of
+``ram_read`` it removes the reset from that bit's register in a copy of the
+line buffer and proves with Yosys's equivalence passes that every other signal
+of the copy, its outputs and RAM pins included, equals the original's in every
+cycle from a common start, while every core reset lasts at least two cycles.
+With resets of one cycle allowed, outside this specification, the same proof
+leaves ``return_valid`` unproven, and the check fails unless it does, so a
+proof that does not rest on the reset length cannot pass.

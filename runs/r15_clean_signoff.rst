@@ -171,6 +171,26 @@ reports no violation. What the probe
 sees on that line was not found; it is the same open question as in R11,
 now without the router's 203 markers beside it.
 
+The probe was then run again on the same database at three gcell steps
+(``PROBE_STEP``; 4 threads each), and ``compare_markers.py`` set each result
+beside the others::
+
+    STEP 2.428 um  MARKERS 43   35 on M2 at y = 55.0 um
+    STEP 2.7 um    MARKERS 1    on M2 at y = 318.2 um
+    STEP 3.0 um    MARKERS 106  25 on M2 at y = 340.0 um, 18 at 227.0, 16 at 151.0, 13 at 38.0
+    2.428 against 3.0, 2.428 against 2.7, 3.0 against 2.7: router markers found again by the fresh check: 0
+
+No marker recurs within 0.5 um under a second grid: what the checker reports
+depends on the grid that it runs over, and the lines of markers move with it.
+Sign-off's routing check logs the same: in its folder of R15
+(``routing/tile17*.log`` and ``tile21*.log``) the checker ran over three strips
+at a 2.428 um step and found 24, 16 and 3 markers, the probe's 43 at the same
+places (43 of 43 found again), and at a 3.0 um step 3, 4 and 4, none of them
+among the probe's 106 at that step over the whole die; the check reported no
+violation.
+Sign-off's DRC of the GDS also passes. Why the checker finds markers on these
+lines was not traced.
+
 The routed block of R15 (``make picture`` on ``6_final.odb``; macros
 orange, pins red, signal wires blue):
 

@@ -32,9 +32,9 @@ Closed: the specification, reference model and review tables; the RTL, frozen at
 
 Open and known weaknesses:
 
-- The router's own checker, run afresh over the whole final database of R15 (`runs/probes/router_markers.tcl`), reports 43 markers, 35 of them on one line at y = 55.0 um on M2, where sign-off's routing check, which runs the same checker, reports none (R11's database gave 37). What the probe sees there was not found. Up to R13 the router's own report of the ECO route also ended with 203 markers that no later check found again; in R15, whose ECO stage changes no clock net, that report is empty ([runs/r15_clean_signoff.rst](runs/r15_clean_signoff.rst)).
+- The router's own checker, run afresh over the whole final database of R15 (`runs/probes/router_markers.tcl`), reports 43 markers at a gcell step of 2.428 um, 35 of them on one line at y = 55.0 um on M2; at 2.7 um it reports 1 and at 3.0 um 106, on other lines, and no marker recurs within 0.5 um under a second step. Sign-off's routing check runs the same checker at 2.428 and 3.0 um, finds the same 43 at the first, and reports no violation; its DRC of the GDS passes. Why the checker reports markers on those lines was not traced ([runs/r15_clean_signoff.rst](runs/r15_clean_signoff.rst)). Up to R13 the router's own report of the ECO route also ended with 203 markers that no later check found again; in R15, whose ECO stage changes no clock net, that report is empty.
 - Hold at FF is +3.4 ps, skew 75.8 ps against 80 and the port registers 48.3 ps against 50: little margin.
-- The mutants check passes with one survivor in control logic: `u_core_reset.stage_2` stuck at 1 in the reset branch of `u_line_buffer.ram_read` (rtl/line_buffer.sv, line 221). From the RTL: `ram_read` feeds only `return_valid`, which the reset still clears, and the read requests (`want`) are cleared at a reset's first edge, so from its second edge the mutated register loads 0 as the original does. The mutant can therefore show only after a core reset of one cycle, and the specification holds `rst_core_n` low for at least four cycles, so no test within it can catch it. This was reasoned from the RTL, not proved by a tool, and no test was added.
+- The mutants check passes with one survivor in control logic: `u_core_reset.stage_2` stuck at 1 in the reset branch of `u_line_buffer.ram_read` (rtl/line_buffer.sv, line 221), that is, the core reset taken away from that register alone. No bench run can catch it within the specification: `make check-reset-proof` (`tests/formal/reset_proof.py`, in CI; [runs/reset_proof.rst](runs/reset_proof.rst)) proves, for each of the three bits, that without that reset every other signal of the line buffer, its outputs and RAM pins included, equals the original's in every cycle while every core reset lasts at least two cycles (the specification asks for four), and that the same proof leaves `return_valid` unproven once resets of one cycle are allowed. The survivor stays in sign-off's count; no test was added, since none within the specification can fail on it.
 - The timing views of the memories are typical only, and their power is the specification's estimate.
 
 A later RTL change needs a reason from a report, a review or a failing test.
@@ -45,12 +45,12 @@ The project needs the tools of its machine: OpenROAD-flow-scripts in `$FLOW_HOME
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model self-check, library build, list check, bench with coverage and mutants, synthesis, placement, floorplan and scan check, early sign-off |
+| `bash .ci/run` | the test command: model self-check, library build, list check, bench with coverage and mutants, reset proof of the line buffer, synthesis, placement, floorplan and scan check, early sign-off |
 | `make lib` | reduced Liberty and LEF views from the kit (`flow/lib/build_lib.py`) |
 | `make synth` | synthesis in OpenROAD-flow-scripts |
 | `make place` | floorplan, power grid, global placement, scan stitching, detailed placement |
 | `make cts groute route eco finish` | clock tree, global and detailed routing, ECO, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | every stage, the own checks on the final database, then the whole sign-off run (`SIGNOFF_FLAGS=--record` records its figures) |
 | `make bench` | `signoff run signoff/gftt.toml --only lock,design,bench` |
-| `make check-scan check-xprop check-vt check-skew check-floorplan check-cells` | the project's own checks |
+| `make check-scan check-xprop check-vt check-skew check-floorplan check-cells check-reset-proof` | the project's own checks |
 | `make picture` | a picture of a stage's database |
