@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is signed off: one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 95a6ec5 (run R15; RTL of commit 658d8f6) built every stage to GDS, ECO included, passed every own check on the final database and ended in `SIGNOFF PASS gftt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (the record check does not apply in a run that records), with `signoff/pending` empty. R15 builds the memory clock drivers in the clock-tree stage; the signed-off flow before it (commit 387243f, runs R11 to R13) added them in the ECO stage and passed sign-off too. The figures below are from `runs/signoff.csv`, written by R15, and from R15's own checks; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (9 steps, 0 failed, 26 min) in a clean clone with an empty HOME at commit c31482a, on the machine that ran R15; the commit after it changes only the README.
+The block is signed off: one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 95a6ec5 (run R15; RTL of commit 658d8f6) built every stage to GDS, ECO included, passed every own check on the final database and ended in `SIGNOFF PASS gftt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (the record check does not apply in a run that records), with `signoff/pending` empty. R15 builds the memory clock drivers in the clock-tree stage; the signed-off flow before it (commit 387243f, runs R11 to R13) added them in the ECO stage and passed sign-off too. The figures below are from `runs/signoff.csv`, written by R15, and from R15's own checks; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (10 steps, 0 failed, 28 min) in a clean clone with an empty HOME at commit cb4e879, which adds the reset proof of the line buffer to it and changes no design or flow file; its mutants check drew the same survivor as R15.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
