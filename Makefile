@@ -145,7 +145,7 @@ FINAL_ODB = $(PNR_BUILD)/6_final.odb
 signoff: finish
 	@failed=0; \
 	for check in check-cells check-floorplan "check-skew SKEW_ODB=$(FINAL_ODB)" "check-vt VT_ODB=$(FINAL_ODB)" \
-	             "check-scan SCAN_ODB=$(FINAL_ODB)" check-xprop; do \
+	             "check-scan SCAN_ODB=$(FINAL_ODB)" check-xprop check-reset-proof; do \
 	  $(MAKE) $$check || { echo "FAILED: $$check"; failed=1; }; \
 	done; \
 	signoff run signoff/gftt.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gftt || failed=1; \

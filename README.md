@@ -50,7 +50,7 @@ The project needs the tools of its machine: OpenROAD-flow-scripts in `$FLOW_HOME
 | `make synth` | synthesis in OpenROAD-flow-scripts |
 | `make place` | floorplan, power grid, global placement, scan stitching, detailed placement |
 | `make cts groute route eco finish` | clock tree, global and detailed routing, ECO, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | every stage, the own checks on the final database, then the whole sign-off run (`SIGNOFF_FLAGS=--record` records its figures) |
+| `make signoff` | every stage, the own checks on the final database and the reset proof, then the whole sign-off run (`SIGNOFF_FLAGS=--record` records its figures, `--release` applies the release bars) |
 | `make bench` | `signoff run signoff/gftt.toml --only lock,design,bench` |
 | `make check-scan check-xprop check-vt check-skew check-floorplan check-cells check-reset-proof` | the project's own checks |
 | `make picture` | a picture of a stage's database |
