@@ -45,8 +45,8 @@ Stages
        +84.17 ps, hold +1.17 ps, as the trial on eight threads
    * - ECO
      - 15:45
-     - 726 new or resized cells, no memory clock driver; route 833, 193, 3,
-       then 0 markers (48 min, 26,017 MB peak); setup +89.35 ps, hold
+     - 726 new or resized cells, no memory clock driver; route 833, 193,
+       193, 3, then 0 markers (48 min, 26,017 MB peak); setup +89.35 ps, hold
        +14.30 ps
    * - finish and views
      - 15:50
@@ -84,6 +84,7 @@ own report, 160 of them spacing markers on clock nets. In R15 the ECO stage
 changes no clock net. Its route read::
 
     [INFO DRT-0199]   Number of violations = 833.
+    [INFO DRT-0199]   Number of violations = 193.
     [INFO DRT-0199]   Number of violations = 193.
     [INFO DRT-0199]   Number of violations = 3.
     [INFO DRT-0199]   Number of violations = 0.

@@ -169,3 +169,13 @@ area (macros 14,163 um2 apart) as reported by the stage.
      - sign-off: 0; router's own report after the ECO route: 0
      - 8,212 um2 cells, 361,927 um of wire, 77.5 mW; SIGNOFF PASS: 28 checks pass, 6 not applicable (record with --record)
      - r15_clean_signoff.rst
+   * - R16
+     - 999ab07
+     - release run from a clean checkout; ``--release`` with ``--record`` stopped in a sign-off error after every stage and own check had passed, then ``make signoff SIGNOFF_FLAGS=--release`` rebuilt nothing and ran the checks
+     - +60.7 (sign-off, SS)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - sign-off: 0; router's own report after the ECO route: 0
+     - layout equal to R15's; SIGNOFF PASS with the release bars: 29 checks pass, 5 not applicable, the 17 recorded figures equal
+     - r16_release.rst

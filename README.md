@@ -8,32 +8,32 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is signed off: one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 95a6ec5 (run R15; RTL of commit 658d8f6) built every stage to GDS, ECO included, passed every own check on the final database and ended in `SIGNOFF PASS gftt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (the record check does not apply in a run that records), with `signoff/pending` empty. R15 builds the memory clock drivers in the clock-tree stage; the signed-off flow before it (commit 387243f, runs R11 to R13) added them in the ECO stage and passed sign-off too. The figures below are from `runs/signoff.csv`, written by R15, and from R15's own checks; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (10 steps, 0 failed, 28 min) in a clean clone with an empty HOME at commit cb4e879, which adds the reset proof of the line buffer to it and changes no design or flow file; its mutants check drew the same survivor as R15.
+The block is signed off at commit 999ab07: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of it (run R16; RTL of commit 658d8f6) ended in `SIGNOFF PASS gftt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars and `signoff/pending` empty. That checkout first built every stage to GDS, ECO included, and passed every own check in a `make signoff` with `--release --record`, which the sign-off command refused at its start because it takes the two flags only in separate runs; the second command rebuilt nothing. Its layout equals that of R15 (commit 95a6ec5, a clean `make signoff SIGNOFF_FLAGS=--record`, `SIGNOFF PASS`), and the release run's record check found its 17 figures equal to those that R15 wrote into `runs/signoff.csv`. The figures below are from R15's record and R16's checks, which agree; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (10 steps, 0 failed, 28 min) in a clean clone with an empty HOME at commit cb4e879, whose design and flow files equal those of 999ab07; its mutants check drew the same survivor as R15.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS | 1,176 ps, 35 ps uncertainty, 5% OCV | +60.7 ps at SS, +223 ps at TT, +305 ps at FF (sign-off, extracted) | R15 | met |
-| hold at SS and FF | 10 ps uncertainty | +28.5 ps at SS, +3.4 ps at FF, in both modes | R15 | met |
-| core-domain skew | at most 80 ps | 75.8 ps (own check, SS) | R15 | met |
-| port registers from the mean clock arrival | within 50 ps | 48.3 ps at SS (sign-off and own check) | R15 | met |
-| clock slew at register pins | 60 ps at TT | 56.2 ps | R15 | met |
-| pixel cycles, four-camera 192x64 workload | at least 95% | 98.13% | R15 (bench `+test=workload`) | met |
-| size | about 50,000 cells, WINDOW 3 to 7 | 52,946 cells synthesized (49,854 without buffers and ties) | R15 | met |
-| SLVT share | at most 32% of cells | 5.74% of the final cells | R15 | met |
-| utilization of the synthesized netlist | 52% | 52.00% | R11, R13, R15 | met |
-| outline | 4:1 strip | 102.33 x 409.05 um core (3.997) | R15 | met |
-| scan | eight chains balanced within one flop | 1,102 or 1,103 flops; shift simulation passes on the final database | R15 | met |
-| cell list | no cell outside the approved list | passes on the netlist and every database, final included | R15 | met |
-| routing | no marker, no open or short | sign-off's routing and DRC checks pass; the router's own report after the ECO route is empty | R15 | met |
-| static IR drop | at most 2% a rail | 0.80% (5.6 mV) on VDD and VSS at 77.5 mW of workload power, macro power estimated | R15 | met |
-| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS: 28 pass, 6 not applicable with `--record` | R15 | met |
+| core clock, setup at SS | 1,176 ps, 35 ps uncertainty, 5% OCV | +60.7 ps at SS, +223 ps at TT, +305 ps at FF (sign-off, extracted) | R15, R16 | met |
+| hold at SS and FF | 10 ps uncertainty | +28.5 ps at SS, +3.4 ps at FF, in both modes | R15, R16 | met |
+| core-domain skew | at most 80 ps | 75.8 ps (own check, SS) | R15, R16 | met |
+| port registers from the mean clock arrival | within 50 ps | 48.3 ps at SS (sign-off and own check) | R15, R16 | met |
+| clock slew at register pins | 60 ps at TT | 56.2 ps | R15, R16 | met |
+| pixel cycles, four-camera 192x64 workload | at least 95% | 98.13% | R15, R16 (bench `+test=workload`) | met |
+| size | about 50,000 cells, WINDOW 3 to 7 | 52,946 cells synthesized (49,854 without buffers and ties) | R15, R16 | met |
+| SLVT share | at most 32% of cells | 5.74% of the final cells | R15, R16 | met |
+| utilization of the synthesized netlist | 52% | 52.00% | R11, R13, R15, R16 | met |
+| outline | 4:1 strip | 102.33 x 409.05 um core (3.997) | R15, R16 | met |
+| scan | eight chains balanced within one flop | 1,102 or 1,103 flops; shift simulation passes on the final database | R15, R16 | met |
+| cell list | no cell outside the approved list | passes on the netlist and every database, final included | R15, R16 | met |
+| routing | no marker, no open or short | sign-off's routing and DRC checks pass; the router's own report after the ECO route is empty | R15, R16 | met |
+| static IR drop | at most 2% a rail | 0.80% (5.6 mV) on VDD and VSS at 77.5 mW of workload power, macro power estimated | R15, R16 | met |
+| sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS: 28 pass, 6 not applicable with `--record` (R15); 29 pass, 5 not applicable with `--release` (R16) | R15, R16 | met |
 
 Closed: the specification, reference model and review tables; the RTL, frozen at commit 658d8f6 (WINDOW 3); the self-checking bench (ten runs, all pass on the RTL and on the synthesized and final netlists; mutants and coverage pass in sign-off); equivalence of the final netlist with the synthesized one and with the RTL; crossings, structure, DRC, LVS, routing, macros, power grid, static IR drop, placement, parasitics, timing in both modes at SS, TT and FF, clocks, electrical rules, constraints; the library build and list check; synthesis, floorplan with gaps between the macros of a column, power grid, placement with tie cells and port buffers, scan stitching, clock tree, routing, the ECO stage and GDS; the own checks for scan shift, four-state start-up, skew, Vt share and floorplan.
 
 Open and known weaknesses:
 
 - The router's own checker, run afresh over the whole final database of R15 (`runs/probes/router_markers.tcl`), reports 43 markers at a gcell step of 2.428 um, 35 of them on one line at y = 55.0 um on M2; at 2.7 um it reports 1 and at 3.0 um 106, on other lines, and no marker recurs within 0.5 um under a second step. Sign-off's routing check runs the same checker at 2.428 and 3.0 um, finds the same 43 at the first, and reports no violation; its DRC of the GDS passes. Why the checker reports markers on those lines was not traced ([runs/r15_clean_signoff.rst](runs/r15_clean_signoff.rst)). Up to R13 the router's own report of the ECO route also ended with 203 markers that no later check found again; in R15, whose ECO stage changes no clock net, that report is empty.
-- Hold at FF is +3.4 ps, skew 75.8 ps against 80 and the port registers 48.3 ps against 50: little margin.
+- Hold at FF is +3.4 ps, skew 75.8 ps against 80 and the port registers 48.3 ps against 50: little margin. The FF hold path runs between two clock-gate branches of the score unit (`u_score.u_isqrt` stage 3 to stage 4), whose capture clock arrives 46 ps after its launch clock (sign-off's FF hold report), and the earliest port registers are the pixel input registers (`u_pixel_input.in_data`), 48.3 ps before the mean arrival at SS.
 - The mutants check passes with one survivor in control logic: `u_core_reset.stage_2` stuck at 1 in the reset branch of `u_line_buffer.ram_read` (rtl/line_buffer.sv, line 221), that is, the core reset taken away from that register alone. No bench run can catch it within the specification: `make check-reset-proof` (`tests/formal/reset_proof.py`, in CI; [runs/reset_proof.rst](runs/reset_proof.rst)) proves, for each of the three bits, that without that reset every other signal of the line buffer, its outputs and RAM pins included, equals the original's in every cycle while every core reset lasts at least two cycles (the specification asks for four), and that the same proof leaves `return_valid` unproven once resets of one cycle are allowed. The survivor stays in sign-off's count; no test was added, since none within the specification can fail on it.
 - The timing views of the memories are typical only, and their power is the specification's estimate.
 
@@ -50,7 +50,7 @@ The project needs the tools of its machine: OpenROAD-flow-scripts in `$FLOW_HOME
 | `make synth` | synthesis in OpenROAD-flow-scripts |
 | `make place` | floorplan, power grid, global placement, scan stitching, detailed placement |
 | `make cts groute route eco finish` | clock tree, global and detailed routing, ECO, fill and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | every stage, the own checks on the final database and the reset proof, then the whole sign-off run (`SIGNOFF_FLAGS=--record` records its figures, `--release` applies the release bars) |
+| `make signoff` | every stage, the own checks on the final database and the reset proof, then the whole sign-off run (`SIGNOFF_FLAGS=--record` records its figures, `--release` applies the release bars; the two go in separate runs) |
 | `make bench` | `signoff run signoff/gftt.toml --only lock,design,bench` |
 | `make check-scan check-xprop check-vt check-skew check-floorplan check-cells check-reset-proof` | the project's own checks |
 | `make picture` | a picture of a stage's database |
