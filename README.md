@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is signed off at commit 999ab07: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of it (run R16; RTL of commit 658d8f6) ended in `SIGNOFF PASS gftt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars and `signoff/pending` empty. That checkout first built every stage to GDS, ECO included, and passed every own check in a `make signoff` with `--release --record`, which the sign-off command refused at its start because it takes the two flags only in separate runs; the second command rebuilt nothing. Its layout equals that of R15 (commit 95a6ec5, a clean `make signoff SIGNOFF_FLAGS=--record`, `SIGNOFF PASS`), and the release run's record check found its 17 figures equal to those that R15 wrote into `runs/signoff.csv`. The figures below are from R15's record and R16's checks, which agree; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (10 steps, 0 failed, 28 min) in a clean clone with an empty HOME at commit cb4e879, whose design and flow files equal those of 999ab07; its mutants check drew the same survivor as R15.
+The block is signed off at commit 999ab07: one `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of it (run R16; RTL of commit 658d8f6) ended in `SIGNOFF PASS gftt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars and `signoff/pending` empty. That checkout first built every stage to GDS, ECO included, and passed every own check in a `make signoff` with `--release --record`, which the sign-off command refused at its start because it takes the two flags only in separate runs; the second command rebuilt nothing. Its layout equals that of R15 (commit 95a6ec5, a clean `make signoff SIGNOFF_FLAGS=--record`, `SIGNOFF PASS`), and the release run's record check found its 17 figures equal to those that R15 wrote into `runs/signoff.csv`. The figures below are from R15's record and R16's checks, which agree; records are in [runs/](runs/runs.rst). The test command `.ci/run` passed (10 steps, 0 failed, 18 min) in a clean clone with an empty HOME at commit 885e2a9; the commit after it changes only the README.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -28,7 +28,7 @@ The block is signed off at commit 999ab07: one `make signoff SIGNOFF_FLAGS=--rel
 | static IR drop | at most 2% a rail | 0.80% (5.6 mV) on VDD and VSS at 77.5 mW of workload power, macro power estimated | R15, R16 | met |
 | sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS: 28 pass, 6 not applicable with `--record` (R15); 29 pass, 5 not applicable with `--release` (R16) | R15, R16 | met |
 
-Closed: the specification, reference model and review tables; the RTL, frozen at commit 658d8f6 (WINDOW 3); the self-checking bench (ten runs, all pass on the RTL and on the synthesized and final netlists; mutants and coverage pass in sign-off); equivalence of the final netlist with the synthesized one and with the RTL; crossings, structure, DRC, LVS, routing, macros, power grid, static IR drop, placement, parasitics, timing in both modes at SS, TT and FF, clocks, electrical rules, constraints; the library build and list check; synthesis, floorplan with gaps between the macros of a column, power grid, placement with tie cells and port buffers, scan stitching, clock tree, routing, the ECO stage and GDS; the own checks for scan shift, four-state start-up, skew, Vt share and floorplan.
+Closed: the specification, reference model and review tables; the RTL, frozen at commit 658d8f6 (WINDOW 3); the self-checking bench (ten runs, all pass on the RTL and on the synthesized and final netlists; mutants and coverage pass in sign-off); equivalence of the final netlist with the synthesized one and with the RTL; crossings, structure, DRC, LVS, routing, macros, power grid, static IR drop, placement, parasitics, timing in both modes at SS, TT and FF, clocks, electrical rules, constraints; the library build and list check; synthesis, floorplan with gaps between the macros of a column, power grid, placement with tie cells and port buffers, scan stitching, clock tree, routing, the ECO stage and GDS; the own checks for scan shift, four-state start-up, skew, Vt share and floorplan, and the reset proof of the line buffer's read strobe.
 
 Open and known weaknesses:
 
