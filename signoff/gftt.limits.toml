@@ -93,3 +93,8 @@ macro_mw = { fakeram_256x128 = 2.0, fakeram_256x64 = 2.0, fakeram7_64x256 = 2.0,
 [[goal]]
 figure = "bench_pixel_cycles_pct"
 min = 95.0
+
+# outline fixed at RTL freeze: 52% utilization of the frozen netlist, core 102.33 x 409.05 um, die 106.65 x 413.37 um
+[[goal]]
+figure = "die_area_um2"
+max = 44086
