@@ -814,12 +814,12 @@ Floorplan
 ---------
 
 The block is a strip four times as tall as wide, between the frame-buffer
-reader to the west and the tracker to the east. The floorplan stage derives
-the outline from the synthesized netlist every time it runs. The area of the
-standard cells and the macros is divided by 52%, the core width is the square
-root of a quarter of that area rounded up to whole sites (0.054 um), and the
-height is the rest rounded to whole rows (0.27 um). The die adds a margin of
-2.16 um on every side.
+reader to the west and the tracker to the east. The outline was fixed at RTL
+freeze, because the chip reserves a fixed space for the block. It was derived
+once from the frozen netlist. The area of the standard cells and the macros is
+divided by 52%, the core width is the square root of a quarter of that area
+rounded up to whole sites (0.054 um), and the height is the rest rounded to
+whole rows (0.27 um). The die adds a margin of 2.16 um on every side.
 
 .. list-table:: Macro area
    :header-rows: 1
@@ -839,16 +839,34 @@ height is the rest rounded to whole rows (0.27 um). The die adds a margin of
    * - macros
      - 14,423
 
-The first sizing used an estimate of 8,000 um2 of standard cells. The
-netlist of run record R03 (52,959 cells) holds 7,345 um2 of standard cells,
-which gives 21,768 um2 in all and a core of 102.33 x 409.05 um (1,895 sites by
-1,515 rows, aspect 3.997, 52.00%). The die is 106.65 x 413.37 um. These sizes
-follow the netlist, so every new synthesis moves them slightly.
+The first sizing used an estimate of 8,000 um2 of standard cells. The frozen
+netlist (commit 658d8f6, ``WINDOW`` 3, 52,946 cells, run records R15 and R16)
+holds 7,344.8 um2 of standard cells and 14,423.3 um2 of macros, 21,768.1 um2
+in all. At 52% this asks for 41,861.7 um2, which gives the outline below.
 
-The RTL is frozen at commit 658d8f6 (``WINDOW`` 3), and the outline above is
-that of the frozen netlist. The placement, clock-tree and global-route runs
-R03 to R06 met setup and hold on it and called for no RTL change. A later RTL
-change needs a reason from a report, a review finding or a failing test.
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - core width, 1,895 sites
+     - 102.33 um
+   * - core height, 1,515 rows
+     - 409.05 um
+   * - core, from (2.16, 2.16) to (104.49, 411.21)
+     - 41,858.1 um2, aspect 3.997
+   * - die, from (0, 0) to (106.65, 413.37)
+     - 44,085.9 um2
+   * - utilization of the frozen netlist
+     - 52.00%
+
+The floorplan stage sets these numbers, and the floorplan check fails on a
+database whose die or core differs from them. A later netlist keeps the
+outline, and the check prints its utilization over the frozen core. The
+specification's limit on the die area is 44,086 um2. The placement,
+clock-tree and global-route runs R03 to R06 met setup and hold on the outline
+and called for no RTL change. A later RTL change needs a reason from a report,
+a review finding or a failing test.
 
 Macros
 ~~~~~~

@@ -22,7 +22,7 @@ foreach inst [$floorplan_block getInsts] {
 }
 set core_box [$floorplan_block getCoreArea]
 set utilization [expr {100.0 * $used / ([$core_box dx] * double([$core_box dy]))}]
-puts [format "utilization of the synthesized netlist: %.2f%%" $utilization]
+puts [format "utilization of the synthesized netlist over the frozen core: %.2f%%" $utilization]
 if {abs($utilization - 52.0) > 0.5} {
   fail [format "utilization %.2f%% is not 52%%" $utilization]
 }
@@ -35,6 +35,22 @@ set core_bottom [um [$core yMin]]
 set core_right [um [$core xMax]]
 set core_top [um [$core yMax]]
 set die [$block getDieArea]
+
+# frozen outline
+set frozen_die {0 0 106.65 413.37}
+set frozen_core {2.16 2.16 104.49 411.21}
+foreach {name box_db frozen} [list {floorplan die} [$floorplan_block getDieArea] $frozen_die \
+                                   {floorplan core} $core_box $frozen_core die $die $frozen_die core $core $frozen_core] {
+  set measured [list [um [$box_db xMin]] [um [$box_db yMin]] [um [$box_db xMax]] [um [$box_db yMax]]]
+  puts [format "%s (%.3f, %.3f) to (%.3f, %.3f) um" $name {*}$measured]
+  foreach value $measured target $frozen {
+    if {abs($value - $target) > 1e-4} {
+      fail [format "%s (%.3f, %.3f) to (%.3f, %.3f) um is not the frozen (%.3f, %.3f) to (%.3f, %.3f) um" \
+        $name {*}$measured {*}$frozen]
+      break
+    }
+  }
+}
 
 # outline
 set aspect [expr {double([$core dy]) / [$core dx]}]

@@ -5,7 +5,17 @@ read_verilog $netlist
 link_design gftt
 set block [ord::get_db_block]
 
-# outline from the netlist
+# outline fixed at rtl freeze
+# the chip reserves this space for the block, so the numbers stay when the netlist changes; only the
+# utilization below follows the netlist
+set margin 2.16
+set core_width 102.33
+set core_height 409.05
+set row_height 0.27
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
 set cell_area 0.0
 set cell_count 0
 set macro_area 0.0
@@ -21,21 +31,10 @@ foreach inst [$block getInsts] {
     incr cell_count
   }
 }
-set utilization 0.52
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / 4.0) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 puts [format "outline: %d cells %.1f um2 + %d macros %.1f um2 = %.1f um2" $cell_count $cell_area $macro_count $macro_area [expr {$cell_area + $macro_area}]]
-puts [format "outline: core at %.0f%% %.1f um2, 4:1 strip %.3f x %.3f um (%.1f um2, %.2f%%)" \
-  [expr {100 * $utilization}] $core_area $core_width $core_height [expr {$core_width * $core_height}] \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "outline: core %.3f x %.3f um (%.1f um2), utilization %.2f%%" $core_width $core_height \
+  [expr {$core_width * $core_height}] [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set margin 2.16
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
