@@ -97,7 +97,35 @@ cts: $(PNR_BUILD)/4_cts.odb
 groute: $(PNR_BUILD)/5_1_global.odb
 route: $(PNR_BUILD)/5_route.odb
 eco: $(PNR_BUILD)/6_eco.odb
-finish views: $(PNR_BUILD)/6_final.odb
+finish: $(PNR_BUILD)/6_final.odb
+
+# hand-off views of the final database, with the verdict of the sign-off run that judged them
+# nothing is rebuilt; the SDC of each mode is written out of a session of its own, so that it stands alone
+# without the sign-off helper that sets the port budgets
+HANDOFF ?= build/handoff
+VIEWS_BUILD ?= build/views
+CHECK_CORNER ?= SS
+SIGNOFF_REPORT = $(SIGNOFF_OUT)/gftt/report.json
+define check_sdc
+	VIEW_SDC=$(HANDOFF)/gftt_$(1).sdc VIEW_NETLIST=$(HANDOFF)/6_final.v VIEW_SPEF=$(HANDOFF)/6_final_$(CHECK_CORNER).spef \
+	  VIEW_CORNER=$(CHECK_CORNER) sta -no_init -threads 4 -exit flow/views_check.tcl 2>&1 | tee $(VIEWS_BUILD)/check_$(1).log
+	@if grep -E 'not found|no valid objects' $(VIEWS_BUILD)/check_$(1).log; then \
+	  echo "views: gftt_$(1).sdc names objects that the final netlist does not have"; exit 1; fi
+endef
+views: $(PNR_BUILD)/6_final.odb
+	python3 flow/manifest.py $(SIGNOFF_REPORT)
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF) $(VIEWS_BUILD)
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEWS_BUILD_DIR=$(abspath $(VIEWS_BUILD)) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_BUILD)/views_$$mode.log || exit 1; \
+	  cp $(VIEWS_BUILD)/gftt_$$mode.sdc $(HANDOFF)/gftt_$$mode.sdc || exit 1; \
+	done
+	cp $(addprefix $(PNR_BUILD)/,6_final.odb 6_final.def 6_final.gds 6_final.v gftt.lef scan_chains.txt) $(HANDOFF)
+	cp $(foreach corner,SS TT FF,$(PNR_BUILD)/gftt_$(corner).lib $(PNR_BUILD)/6_final_$(corner).spef) $(HANDOFF)
+	cp $(LIB_BUILD)/approved.txt $(LIB_BUILD)/dropped.tsv $(HANDOFF)
+	$(call check_sdc,func)
+	$(call check_sdc,shift)
+	python3 flow/manifest.py $(SIGNOFF_REPORT) --handoff $(HANDOFF) $(addprefix --source ,$(SDC_FILES))
 
 check-cells:
 	python3 flow/check_cells.py --macros 'fakeram*' $(LIB_BUILD)/approved.txt \

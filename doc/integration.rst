@@ -7,67 +7,247 @@ pixel by the smaller eigenvalue of its structure tensor over a 3 x 3 window,
 keeps the best corners of each 64 x 64-pixel cell and sends out those that
 lie clear of the tracker's current features, up to a budget a frame. It is
 one flat level on the approved ASAP7 cell list with 13 SRAM macros, and it
-runs at 850 MHz. The function is specified in ``doc/plan.rst``, and the ports,
-registers and transfers in ``doc/interface.rst``.
+is signed off at 850 MHz at SS (0.63 V, 100 C). The function is given in the
+specification, and the ports, registers and transfers in the interface
+description.
 
-The block is a strip four times as tall as wide. It sits between the
-frame-buffer reader to the west and the tracker to the east, with the
-configuration ring and the test pins on the south edge. The outline is
-derived from the synthesized netlist at 52% utilization, so it moves slightly
-with every synthesis. For the netlist of the first placement (52,959 cells)
-the core is 102.33 x 409.05 um and the die, with a margin of 2.16 um on every
-side, is 106.65 x 413.37 um.
+The figures below were measured on the final database of run R16, whose
+layout equals that of R15.
 
-Views
------
+Outline and placement
+---------------------
 
-``make finish`` runs the flow from synthesis to the final views, and
-``make signoff`` builds the same views, runs the cell-list and skew checks and
-then the sign-off. The views are written to the place-and-route build folder
-(``PNR_BUILD``, ``build/pnr`` by default).
+The outline was fixed at RTL freeze and no longer follows synthesis. It is
+the outline of the frozen netlist at 52% utilization.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 48
+   :widths: 30 40 30
 
-   * - view
-     - file
-     - notes
-   * - layout
-     - ``6_final.gds``
-     - standard cells and wiring. The SRAM macros have no layout in the kit
-       and stay black boxes under their own names.
-   * - abstract
-     - ``gftt.lef``
-     - pins and obstructions, with the occupied layers blocked
-   * - timing, per corner
-     - ``gftt_SS.lib``, ``gftt_TT.lib``, ``gftt_FF.lib``
-     - Liberty models from the final netlist and parasitics under the
-       functional constraints, written without the driving cell
-   * - netlist
-     - ``6_final.v``
-     - without fillers, tap cells and decaps, with the scan chains stitched
-   * - parasitics, per corner
-     - ``6_final_SS.spef``, ``6_final_TT.spef``, ``6_final_FF.spef``
-     - The platform has one set of extraction rules, so the three files
-       hold the same values.
-   * - constraints, functional mode
-     - ``6_final.sdc`` (from ``flow/sdc/gftt_func.sdc``)
-     - ``scan_en`` held at 0
-   * - constraints, shift mode
-     - ``flow/sdc/gftt_shift.sdc``
-     - ``scan_en`` held at 1, both clocks at 10 ns
-   * - placement
-     - ``6_final.def``
+   * - item
+     - extent, um
+     - size, um
+   * - die
+     - (0, 0) to (106.65, 413.37)
+     - 106.65 x 413.37
+   * - core
+     - (2.16, 2.16) to (104.49, 411.21)
+     - 102.33 x 409.05
+   * - margin
+     - 2.16 on every side
      -
 
-The macros have a typical timing view only, which the constraints derate by
-10% in place of the 5% used for the standard cells. The RTL ties ``scan_out``
-low, because the chains are stitched after placement, so only the final
-netlist carries the chains.
+The die area is 44,085.9 um2, against a limit of 44,086 um2 in the
+specification. The block is a strip four times as tall as wide and is placed
+between the frame-buffer reader to the west and the tracker to the east, with
+the configuration ring and the test pins to the south.
+
+Every view assumes orientation R0 (N). The abstract declares no symmetry, so
+the block must not be mirrored or rotated. The pins lie on the platform's M4
+and M5 tracks, at 0.012 um plus a multiple of 0.048 um from the block's
+origin, so an origin on a multiple of 0.048 um in x and y keeps them on the
+chip's tracks when the chip uses the platform's track definitions.
+
+The block needs no halo from the chip. Its margin holds no cell, and the
+abstract obstructs every layer from M1 to M9 over the full width from y = 0
+to y = 411.233 um, so the chip routes nothing across the block. The strip
+from y = 411.233 um to the north die edge is not obstructed, and R16's DEF
+has no shape in it. The chip must leave room for its wires to reach each pin
+span at the die edge, on M4 at the west and east edges and on M5 at the
+south edge.
+
+The keep-outs inside the block are held in the database and need nothing from
+the chip. Every memory has a soft placement blockage 4.32 um wide along its pin
+side, the gaps between the memories of a column are hard blockages, and the
+rows are cut over each memory from 1.6 um below it to 1.6 um above it.
+
+Pins
+~~~~
+
+Pins are 0.024 um wide and reach 0.084 um into the die from its edge. They
+are placed by group, at least three tracks apart. The spans below are the
+pin centres in R16. The floorplan reserves a 5 um gap at the west edge
+(y = 407.21 to 410.21 um), a 15 um gap at the east edge (y = 169.76 to
+182.76 um) and the span between the keep-outs of the two memory columns at
+the south edge (x = 23.20 to 79.84 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 11 9 35
+
+   * - pins
+     - count
+     - edge
+     - layer
+     - span, um
+   * - pixel port (``pix_*``)
+     - 15
+     - west
+     - M4
+     - y = 407.244 to 409.260
+   * - tracker and feature ports (``trk_*``, ``feat_*``)
+     - 87
+     - east
+     - M4
+     - y = 170.364 to 182.748
+   * - ``clk_core``
+     - 1
+     - south
+     - M5
+     - x = 23.340
+   * - ``scan_in``
+     - 8
+     - south
+     - M5
+     - x = 23.484 to 24.492
+   * - configuration ring (``ring_*``)
+     - 22
+     - south
+     - M5
+     - x = 52.140 to 56.748
+   * - ``scan_en``, ``scan_out``
+     - 9
+     - south
+     - M5
+     - x = 52.284 to 56.460
+   * - ``rst_core_n``, ``rst_ring_n``
+     - 2
+     - south
+     - M5
+     - x = 55.596 and 53.004
+   * - ``clk_ring``
+     - 1
+     - south
+     - M5
+     - x = 56.892
+   * - ``VDD``, ``VSS``
+     - 5 straps each
+     - top
+     - M9
+     - see Power
+
+Signals and clocks are routed on M2 to M7 inside the block. M8 and M9 carry
+power only.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Each strap is a VDD and VSS
+pair at the given spacing, and widths, spacings, pitches and offsets are in
+um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - direction
+     - width
+     - spacing
+     - pitch
+     - offset
+   * - M1, M2
+     - rails along the rows
+     - horizontal
+     - 0.018
+     -
+     - 0.27 (row)
+     -
+   * - M5
+     - straps
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - straps
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - risers between M6 and M8
+     - vertical
+     - 0.544
+     - 0.544
+     - 10.8
+     - 2.7
+   * - M8
+     - mesh
+     - horizontal
+     - 1.6
+     - 1.6
+     - 21.6
+     - 5.4
+   * - M9
+     - mesh and supply pins
+     - vertical
+     - 1.6
+     - 1.6
+     - 21.6
+     - 5.4
+   * - M5 over each memory
+     - memory straps
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.7
+     - 1.0
+
+The rails reach the M5 straps through stacked vias from M2. The via arrays
+between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 a
+cut pitch of 0.114 um. Each memory has its supply pins as M4 bars across its
+body, which its own M5 straps connect to the core M6 straps.
+
+The chip's grid connects to the block from above, onto the ten M9 straps that
+form the supply pins. They run from y = 2.151 to 411.219 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - pin
+     - M9 straps, left edge x in um, 1.6 um wide
+   * - ``VSS``
+     - 6.76, 28.36, 49.96, 71.56, 93.16
+   * - ``VDD``
+     - 9.96, 31.56, 53.16, 74.76, 96.36
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - figure
+     - value
+     - run
+   * - workload power at TT, four-camera workload
+     - 77.48 mW
+     - R16
+   * - static IR drop, ``VDD``
+     - 0.80% (5.59 mV)
+     - R16
+   * - static IR drop, ``VSS``
+     - 0.80% (5.61 mV)
+     - R16
+
+The worst drop on both nets lies at ``u_accept.u_ends_ram``, at the north end
+of the east memory column. The chip's budget is 2% of the supply on each rail,
+and the block takes 0.80 of those 2 points, which is 40% of the budget. The
+remaining 1.2% (about 8.4 mV at 0.7 V) is left for the chip's grid down to the
+M9 straps.
+
+Both figures rest on an estimate of the memories' power, taken from the
+specification and the block's sign-off limits: 2 mW for each memory and 4 mW
+for the 2048 x 39 memory (``u_accept.u_list_ram``), 28 mW for the 13
+memories.
 
 Clocks
 ------
+
+The block has two clocks, which have no fixed phase relation in functional
+mode.
 
 .. list-table::
    :header-rows: 1
@@ -82,138 +262,409 @@ Clocks
      - 5 ns, asynchronous to ``clk_core``
      - 10 ns, from the same tester clock
 
-The two clocks have no fixed phase relation. Every level that crosses between
-them goes through a two-flop synchronizer, except the 56-bit configuration
-copy, which is held while its request is high. The constraints bound each
-crossing to 1,176 ps without a hold check and use no clock groups. The clock
-uncertainty is 35 ps for setup and 10 ps for hold in both modes.
+The constraints define both clocks with a 50% duty cycle and an uncertainty
+of 35 ps for setup and 10 ps for hold, in both modes. Every level that
+crosses between the clocks goes through a two-flop synchronizer, except the
+56-bit configuration copy, which is held while its request is high. Each
+crossing is bounded to 1,176 ps without a hold check, and no clock groups are
+used.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the arrival of the rising clock edge at the register clock
+pins, measured from the clock pin with the extracted parasitics of R16. Each
+pin's arrival is taken midway between its early and late arrival, which
+removes the symmetric 5% derate of the constraints. The spread is the
+latest arrival less the earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - flops
+     - mean, ps
+     - earliest, ps
+     - latest, ps
+     - spread, ps
+   * - ``clk_core``
+     - SS
+     - 8,592
+     - 491.2
+     - 442.6
+     - 518.5
+     - 75.8
+   * - ``clk_core``
+     - FF
+     - 8,592
+     - 313.3
+     - 281.8
+     - 331.9
+     - 50.1
+   * - ``clk_ring``
+     - SS
+     - 228
+     - 175.9
+     - 165.3
+     - 185.1
+     - 19.8
+   * - ``clk_ring``
+     - FF
+     - 228
+     - 118.6
+     - 110.8
+     - 125.9
+     - 15.2
+
+The 13 memory clock pins hang on the ``clk_core`` tree and arrive within the
+flops' range, from 459.8 to 508.8 ps at SS (mean 489.6 ps) and from 297.4 to
+331.7 ps at FF (mean 317.5 ps).
+
+The skew limit of the core domain is 80 ps and applies to the midway
+arrivals above. With the derate left in, the late arrivals of ``clk_core`` at
+SS spread over 84.5 ps (470.3 to 554.8 ps) and the early arrivals over
+68.0 ps. These are not skew figures, because the derate stretches every path
+of the tree by the same 5%.
+
+The figures come from ``flow/report_clocks.tcl``, one corner a session,
+because with the fast views loaded beside the slow ones the fast scene can
+take slow delays::
+
+    PNR_BUILD_DIR=<scratch> LIB_DIR=<lib> CLOCK_DATABASE=<pnr>/6_final.odb \
+      CLOCK_SPEF=<pnr>/6_final_SS.spef TIMING_CORNER=SS \
+      openroad -exit -no_init -threads 4 flow/report_clocks.tcl
+
+and the same with ``FF``. The script stops with an error when a clock reaches
+no register. Its ``clk_core`` and ``clk_ring`` figures equal those of the
+block's own skew check in R16 at both corners, which takes the same midway
+arrival of every flop. That check limits the spread of ``clk_core`` only.
+
+What the chip delivers
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block was timed with each clock pin driven by a ``BUFx4_ASAP7_75t_L``,
+as every other input. With the block's own load behind each pin, this gives
+the transitions below. The chip must deliver a transition no slower than
+these at each clock pin, or time the block again with its own driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - corner
+     - load, fF
+     - rise, ps
+     - fall, ps
+   * - ``clk_core``
+     - SS
+     - 1.16 to 1.47
+     - 13.3
+     - 14.3
+   * - ``clk_core``
+     - FF
+     - 1.40 to 1.70
+     - 7.3
+     - 7.3
+   * - ``clk_ring``
+     - SS
+     - 11.31 to 11.61
+     - 43.9
+     - 35.9
+   * - ``clk_ring``
+     - FF
+     - 11.55 to 11.84
+     - 14.3
+     - 12.5
+
+The ``clk_ring`` pin carries 10.45 fF of wire, because the first buffer of
+its tree stands 94 um north of the pin.
+
+Port budgets are counted from the mean arrival at the block's registers (see
+Port timing), so the chip balances its own registers on each port against
+the mean insertion delay above, not against the pin.
+
+In functional mode ``clk_ring`` is asynchronous to ``clk_core``, and the chip
+needs no phase relation between them. Both clocks must run while either reset
+is low, because every reset in the block is synchronous.
+
+In shift mode the tester's one 100 MHz clock drives both pins together. The
+skew between the two pins, measured at the block, must not exceed 150 ps in
+either direction. The block's own difference in insertion delay between the
+two trees is already in its timing.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_ring_n`` are active low. Each must be held low for at
-least four cycles of its own clock, and it may fall and rise at any time. A
-pin feeds only the first flop of a two-flop synchronizer in its own domain,
-so the constraints bound the pin path to 1,176 ps without a hold check. The
-two resets can be applied alone or together, and the order in which they end
-is free.
+``rst_core_n`` resets the ``clk_core`` domain and ``rst_ring_n`` the
+``clk_ring`` domain. Both are active low. Each pin must be held low for at
+least four cycles of its own clock while that clock runs, and it may fall and
+rise at any time relative to the clock. The chip must assert both after
+power-up, because no flop has a reset pin and the block has no reset of its
+own.
+
+Each pin feeds a two-stage synchronizer (``reset_sync``) in its own domain,
+and the constraints bound the path from the pin to the first stage to
+1,176 ps without a hold check. Assertion and release both pass the two
+stages, so the domain's logic acts on a change of its pin two edges after the
+edge that first samples it. The ready and valid outputs fall at that edge,
+and traffic taken in the cycles before it may be lost.
+
+The two resets can be applied alone or together, and the order in which they
+end is free. After a core reset the pixel source must restart at a frame
+start, because every pixel up to the next ``pix_sof`` is discarded. After a
+ring reset alone the host must commit its configuration again, because the
+core keeps its loaded copy while the ring registers read their reset values.
+A frame whose tracked set never arrives holds ``pix_ready`` low until a core
+reset. The interface description (Transfers) and the specification (Resets)
+give the full outcome of each case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 26 18 56
 
-   * - reset
-     - outcome
-   * - core alone
-     - The frame in progress is abandoned, and every pixel up to the next
-       ``pix_sof`` is discarded. The grid memories are cleared, and
-       ``pix_ready`` rises about 260 ``clk_core`` cycles after the pin rises.
-       The core reloads the configuration committed on the ring, and the
-       frame numbers of every camera start again at 0. The ring keeps
-       running.
-   * - ring alone
-     - The ring registers read their reset values, and a packet cut by the
-       reset is dropped. The core keeps running with its loaded copy, so the
-       configuration in use differs from the registers until the next
-       commit.
-   * - both
-     - Every register takes its reset value, and the first frame runs with
-       the reset configuration.
+   * - output
+     - module
+     - while its domain is in reset
+   * - ``pix_ready``
+     - ``pixel_input``
+     - low. It rises about 260 ``clk_core`` cycles after ``rst_core_n``
+       rises, once the grid memories are cleared and a configuration copy
+       is loaded.
+   * - ``trk_ready``
+     - ``accept_unit``
+     - low, and it stays low until a frame starts
+   * - ``feat_valid``
+     - ``accept_output``
+     - low, and it stays low until the next frame's words
+   * - ``feat_data``
+     - ``accept_output``
+     - not reset. It is reloaded from internal registers while
+       ``feat_valid`` is low and carries no meaning then.
+   * - ``ring_in_ready``
+     - ``ring_node``
+     - low. It is high no later than 4 ``clk_ring`` cycles after
+       ``rst_ring_n`` rises, unless the ring output is held.
+   * - ``ring_out_valid``
+     - ``ring_node``
+     - low
+   * - ``ring_out_first``
+     - ``ring_node``
+     - low
+   * - ``ring_out_data``
+     - ``ring_node``
+     - not reset. It holds the last byte forwarded, and is unknown after
+       power-up.
+   * - ``scan_out``
+     - ``gftt``, AND gate with ``scan_en``
+     - low whenever ``scan_en`` is low, in either reset or none
 
-Ready outputs fall two edges after the pin is first sampled low, and traffic
-taken in those cycles may be lost.
+A core reset leaves the ring outputs running, and a ring reset leaves the
+``pix_*``, ``trk_*`` and ``feat_*`` ports running.
 
-Pins
+Test
 ----
 
-Pins are placed by group on the die edge, at least three routing tracks
-apart. Pins on the west and east edges are on M4, and pins on the south edge
-are on M5. A pin gap on the west or east edge is 0.144 um a pin plus 1 um at
-each end, rounded up to whole microns.
+Every flop is a scan flop. The 8,820 flops form eight chains, stitched by
+location after placement, and chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 36 20
+   :widths: 16 14 70
 
-   * - pins
-     - count
-     - edge
-     - layer
-   * - pixel port (``pix_*``)
-     - 15
-     - west, in a 5 um gap at the north end of the core, above the
-       pixel-line memories
-     - M4
-   * - tracker and feature ports (``trk_*``, ``feat_*``)
-     - 87
-     - east, in a 15 um gap between the candidate store and the grid
-       memories
-     - M4
-   * - configuration ring (``ring_*``)
-     - 22
-     - south, between the macro columns
-     - M5
-   * - clocks and resets
-     - 4
-     - south, between the macro columns
-     - M5
-   * - scan (``scan_en``, ``scan_in``, ``scan_out``)
-     - 17
-     - south, between the macro columns
-     - M5
+   * - chains
+     - flops
+     - order
+   * - 0 to 3
+     - 1,103
+     - ``clk_core`` flops
+   * - 4
+     - 1,102
+     - the 228 ``clk_ring`` flops first, from south to north, then 874
+       ``clk_core`` flops
+   * - 5 to 7
+     - 1,102
+     - ``clk_core`` flops
 
-The south pins lie between the keep-outs of the two memory columns, a span
-of 56.64 um. Signals and clocks are routed on M2 to M7. M1 carries only the
-cells' own shapes and the rails, and M8 and M9 carry power only.
+The order of every chain, flop by flop, is written to ``scan_chains.txt`` in
+the place-and-route build folder when the chains are stitched. Exactly one
+hop in the chains runs from a ``clk_ring`` flop to a ``clk_core`` flop. The
+two stages of every synchronizer are adjacent in their chain, the first
+directly before the second, so no chain ends on a first stage.
 
-Power
+The chains shift at 100 MHz, with both clock pins on the tester clock (see
+Clocks). A full load takes 1,103 shift cycles. In the shift constraints every
+port is timed with 3.0 ns outside the block against its domain's clock.
+
+``scan_en`` selects the scan input of every flop and is the test enable of
+every clock gate, so the gated units of the tensor, score and acceptance
+logic shift with it. It must be low in functional mode, where the constraints
+hold it at 0. In capture the clock gates follow their functional enables.
+Each ``scan_out[k]`` is driven through an AND gate with ``scan_en``, so it is
+low outside shift.
+
+The scan flop has an inverted output only, and each flop passes it to the
+next scan input, so a bit is inverted at every flop along a chain. A bit
+leaves chains 0 to 3 (1,103 flops) inverted against the value shifted in, and
+chains 4 to 7 (1,102 flops) with its own value.
+
+Views
 -----
 
-The block has one supply, ``VDD`` and ``VSS``. Its grid has M1 and M2 rails,
-M5 and M6 straps, M7 risers between M6 and M8, and a mesh of 1.6 um straps at
-a 21.6 um pitch on M8 and M9. The supply pins are on the M9 straps of the
-mesh, and the chip grid connects to them from above. Each macro has its supply
-pins as M4 bars and gets M5 straps of its own.
+``make views`` collects the hand-off views of the final database into
+``build/handoff`` (``HANDOFF``) and rebuilds nothing. The source constraints
+of both modes need a helper of the sign-off tool to set their port budgets,
+so the SDC of each mode is written out of a session of its own on the final
+database with its SS parasitics, and it stands alone. Each SDC is then read
+back into OpenSTA with the final netlist, the approved SS Liberty, the memory
+Liberty and the SS SPEF, and the target fails on any constraint that matches
+no object.
 
-The block is analysed for a static IR drop of at most 2% of each rail, with
-2 mW for each macro and 4 mW for the 2048 x 39 memory, 28 mW of macro power in
-all. This budget is shared with the chip's own drop.
+A stand-alone SDC counts the port budgets from the register that was nearest
+the mean clock arrival in the writing session (``-reference_pin``). For R16
+this is ``u_tensor.columns_b[33]`` in the functional SDC, the register that
+the sign-off used at SS, and ``u_line_buffer.g_row[2].current[65]`` in the
+shift SDC. Read back at SS, the functional SDC gives the sign-off's figures
+(setup +60.75 ps, hold +28.53 ps). The shift SDC gives setup +6,075.1 ps, as
+the sign-off, and hold +20.55 ps on ``pix_eol`` to
+``u_pixel_input.in_eol``, where the sign-off, counting from
+``u_tensor.columns_b[33]``, read +31.7 ps. The two registers reach the
+capture register through different parts of the tree, which changes the
+common-path credit.
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-Every flop is a scan flop. The flops form eight chains, stitched by location
-after placement, and chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
-The lengths differ by one flop at most. The 8,820 flops of the first
-placement give 1,103 flops on chains 0 to 3 and 1,102 on chains 4 to 7.
-``scan_en`` selects shift in every flop and is the test enable of every clock
-gate, so the gated units shift with it.
+   * - file
+     - contents
+   * - ``6_final.odb``, ``6_final.def``, ``6_final.gds``
+     - routed database, placement and layout
+   * - ``gftt.lef``
+     - abstract
+   * - ``6_final.v``
+     - netlist without fillers, tap cells and decaps
+   * - ``gftt_SS.lib``, ``gftt_TT.lib``, ``gftt_FF.lib``
+     - timing models
+   * - ``6_final_SS.spef``, ``6_final_TT.spef``, ``6_final_FF.spef``
+     - parasitics
+   * - ``gftt_func.sdc``, ``gftt_shift.sdc``
+     - stand-alone constraints of the functional and the shift mode
+   * - ``approved.txt``, ``dropped.tsv``
+     - approved cells, and the dropped cells with the rule that dropped each
+   * - ``scan_chains.txt``
+     - scan chains and their flops
+   * - ``MANIFEST.txt``
+     - size and SHA-256 of every file, the commit, and the verdict line of
+       the sign-off run
 
-Each flop passes its inverted output to the next scan input, because the scan
-flop has QN only, so a bit is inverted at every flop along a chain. Each
-``scan_out[k]`` is driven through an AND gate with ``scan_en`` and is low
-outside shift. The two stages of a synchronizer are adjacent in their chain,
-the first directly before the second, so no chain ends on a first stage.
+The verdict is taken from the sign-off report (``SIGNOFF_OUT``). The target
+fails when the report is missing or unreadable, or when the database, the GDS
+or a mode's source SDC differs from the file that sign-off read.
 
-In shift the tester drives ``clk_core`` and ``clk_ring`` from one 100 MHz
-clock, and every port is timed with 3.0 ns outside the block against its
-domain's clock. All ``clk_ring`` flops sit at the start of one chain (228
-flops on chain 4 in the first placement), so exactly one hop runs from a ``clk_ring``
-flop to a ``clk_core`` flop. The chip may leave at most 150 ps of skew
-between the two clock pins during shift, and that hop is repaired for hold
-against this skew.
+The Liberty views carry the functional constraints only, with ``scan_en`` held
+at 0. Shift timing must be checked with ``gftt_shift.sdc``, the netlist and
+the SPEF.
+
+Port timing
+~~~~~~~~~~~
+
+The table gives the worst constraint of each port group in R16 against the
+rising edge at the clock pin. Clock-to-output is given for the fastest and
+the slowest pin at 4 fF. It was printed by
+``python3 flow/port_timing.py gftt_SS.lib gftt_FF.lib --sdc gftt_func.sdc``
+in the hand-off folder. All times are in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 9 9 14 9 9 14 10
+
+   * - ports
+     - clock
+     - setup SS
+     - hold SS
+     - output SS
+     - setup FF
+     - hold FF
+     - output FF
+     - budget
+   * - ``pix_*``
+     - ``clk_core``
+     - 33.5
+     - 396.8
+     - 769.2 to 772.8
+     - -0.4
+     - 247.0
+     - 473.7 to 483.3
+     - 470
+   * - ``trk_*``
+     - ``clk_core``
+     - -161.9
+     - 356.0
+     - 675.8 to 684.6
+     - -142.7
+     - 249.2
+     - 411.0 to 411.5
+     - 590
+   * - ``feat_*``
+     - ``clk_core``
+     - -128.3
+     - 346.0
+     - 631.9 to 745.7
+     - -120.2
+     - 248.6
+     - 384.7 to 443.8
+     - 590
+   * - ``ring_*``
+     - ``clk_ring``
+     - 666.9
+     - 35.5
+     - 303.3 to 386.5
+     - 324.8
+     - 52.3
+     - 189.3 to 235.8
+     - 2,500
+   * - ``scan_*``
+     - ``clk_core``, ``clk_ring``
+     - 8.9
+     - 346.0
+     -
+     - -25.7
+     - 249.8
+     -
+     - 590
+   * - ``rst_*``
+     - ``clk_core``, ``clk_ring``
+     - -110.7
+     -
+     -
+     - -82.7
+     -
+     -
+     - 1,176 (max delay)
+
+The budget is the port delay outside the block from the functional SDC,
+counted from the mean clock arrival at the registers, so it does not compare
+directly with the Liberty figures, which include the clock tree. The scan
+outputs have no arc in the functional views.
+
+No port path starts or ends at a memory, so none of these figures rests on
+the memories' typical-only timing model. That model makes only the memory
+paths inside the block estimates.
 
 Port timing
 -----------
 
 Port delays are the time taken outside the block in functional mode, counted
-from the mean arrival of the port's clock at the block's registers. The minimum
+from the mean arrival of the port's clock at the block's registers (491.2 ps
+for ``clk_core`` and 175.9 ps for ``clk_ring`` at SS in R16). The minimum
 delay of every port is 0. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and
 every output drives 4 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 24 20 20
 
    * - ports
      - clock
@@ -232,28 +683,63 @@ every output drives 4 fF.
      - 2.5 ns
      - 5 ns
    * - ``scan_in``, ``scan_out`` (no data in this mode)
-     - ``clk_core``; the ``scan_in`` of the chain that starts on ``clk_ring``
-       flops on ``clk_ring``
+     - ``clk_core``, and ``clk_ring`` for ``scan_in[4]``, whose chain starts
+       on ``clk_ring`` flops
      - 590 ps
      - 1,176 ps (5 ns on ``clk_ring``)
+   * - ``rst_core_n``, ``rst_ring_n``
+     - own domain's clock
+     - 0, bounded to 1,176 ps inside the block without a hold check
+     -
+   * - data and scan ports, shift mode
+     - own domain's clock
+     - 3.0 ns
+     - 10 ns
 
 Every input pin meets a flop with at most a small gate before it, and every
-output pin is driven by a flop.
+output pin is driven by a flop. The port registers lie within 48.3 ps of the
+mean arrival at SS in R16, against a limit of 50 ps. The earliest are the
+pixel input registers (``u_pixel_input.in_data``).
 
-System rules
-------------
+Left to the chip
+----------------
 
-The neighbours of the block must keep the following rules, which are
-specified in ``doc/interface.rst`` and ``doc/plan.rst``.
+The following were not checked at block level and are the chip's to check.
 
-* Every frame starts with ``pix_sof``. After a core reset the pixel source
-  restarts at a frame start.
-* The tracker sends exactly one tracked set for every frame, and an empty set
-  is one word outside the frame. A frame without its set holds
-  ``pix_ready`` low until a core reset.
-* After a ring reset alone the host commits its configuration again.
+* The memories. Their timing views are typical only, which the constraints
+  derate by 10% in place of the 5% used for the standard cells, and their
+  power is the estimate given under Power. The kit has no layout for them,
+  and R16's GDS references the five memory cells by name without defining
+  them. Timing with the real memory views, the IR drop with their real
+  power, and DRC and LVS with their layouts are the chip's.
+* The skew between ``clk_core`` and ``clk_ring`` at the block's pins during
+  shift, which must stay within 150 ps (see Clocks). The one hop from a
+  ``clk_ring`` flop to a ``clk_core`` flop was repaired against this skew.
+* Extraction at other RC corners. The platform has one set of extraction
+  rules, so the SPEF of every corner holds the same values, and the block was
+  timed at SS, TT and FF with those parasitics only.
+* The clock transitions at the pins, against those under Clocks, and any
+  driver other than the ``BUFx4_ASAP7_75t_L`` that the block was timed with.
+* Dynamic IR drop. The block's drop was analysed statically only.
+* Antenna on the chip's wires to the block's pins, since the sign-off's
+  antenna check did not apply to the block.
+* Test patterns and fault coverage. No pattern was generated at block level,
+  and of the test logic only the shift through every chain was simulated on
+  the final database.
+* The router's checker, run afresh over the final database of R15, reported
+  markers on lines that moved with its gcell step, while the sign-off's
+  routing check and its DRC of the GDS pass.
+* The small margins. Hold at FF is +3.4 ps, the ``clk_core`` skew 75.8 ps
+  against 80 ps and the port registers 48.3 ps against 50 ps (R15 and R16).
+  The FF hold path runs between two clock-gate branches of the score unit
+  (``u_score.u_isqrt`` stage 3 to stage 4).
+* The core reset length. The read strobe of the line buffer
+  (``u_line_buffer.ram_read``) has a reset whose removal no test within the
+  specification detects. A proof shows the block unchanged without it for
+  every core reset of at least two cycles, and not for resets of one cycle,
+  so the chip must keep the four-cycle minimum.
 
 Sign-off status
 ---------------
 
-The sign-off status is recorded in the README.
+The sign-off status of the block is recorded in the README.

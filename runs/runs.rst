@@ -6,6 +6,10 @@ with 5% derates and the specification's uncertainty; before the clock tree
 they use ideal clocks and placement parasitics. Area is the standard-cell
 area (macros 14,163 um2 apart) as reported by the stage.
 
+How the misses of the first whole sign-off (R08) were closed, and the worst
+paths of the signed-off database, are summarized in ``closure.rst``. The
+outline fixed at RTL freeze is recorded in ``frozen_outline.rst``.
+
 .. list-table::
    :header-rows: 1
 
