@@ -238,10 +238,11 @@ and the block takes 0.80 of those 2 points, which is 40% of the budget. The
 remaining 1.2% (about 8.4 mV at 0.7 V) is left for the chip's grid down to the
 M9 straps.
 
-Both figures rest on an estimate of the memories' power, taken from the
-specification and the block's sign-off limits: 2 mW for each memory and 4 mW
-for the 2048 x 39 memory (``u_accept.u_list_ram``), 28 mW for the 13
-memories.
+Both figures rest on estimates of the memories' power. The sign-off takes
+2.42 mW for each memory from its Liberty view (31.5 mW for the 13) and adds
+the specification's estimate of 2 mW for each memory and 4 mW for the
+2048 x 39 memory (``u_accept.u_list_ram``), 28 mW in all, so 59.6 mW of the
+77.48 mW is memory power in R16.
 
 Clocks
 ------

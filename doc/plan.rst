@@ -1037,8 +1037,10 @@ M9 wires. Each macro has its supply pins as M4 bars across its body and gets
 M5 straps of its own, which connect to the M4 bars below and the core M6
 straps above.
 
-The static IR drop is held to 2% of each rail, with 2 mW for each macro and
-4 mW for the 2048 x 39, 28 mW of macro power in all. The platform gives M8 and
+The static IR drop is held to 2% of each rail. The macros' power is
+estimated at 2 mW for each macro and 4 mW for the 2048 x 39, 28 mW in all,
+which the sign-off adds to the power that the macros' Liberty views give
+(2.42 mW each in R16). The platform gives M8 and
 M9 no resistance, which stops the grid analysis, so the flow sets a
 resistance for both layers.
 
