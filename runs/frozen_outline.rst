@@ -21,7 +21,9 @@ build::
 
 Its ``1_floorplan.odb`` is byte for byte equal to that of R16 (``cmp``), so
 the content stamps of the later stages see no change, and no later stage is
-rebuilt for the frozen outline.
+rebuilt for the frozen outline. In the clean build of release 1.0 (R17) the
+floorplan database equals R16's once the checkout's path, which the database
+keeps in the netlist's source attributes, is replaced.
 
 Check
 -----

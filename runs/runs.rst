@@ -183,3 +183,13 @@ outline fixed at RTL freeze is recorded in ``frozen_outline.rst``.
      - sign-off: 0; router's own report after the ECO route: 0
      - layout equal to R15's; SIGNOFF PASS with the release bars: 29 checks pass, 5 not applicable, the 17 recorded figures equal
      - r16_release.rst
+   * - R17
+     - d824b29
+     - release 1.0 from a clean checkout; ``make signoff`` with ``--record``, then with ``--release``, then ``make views``
+     - +60.7 (sign-off, SS)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - sign-off: 0; router's own report after the ECO route: 0
+     - layout equal to R16's with the frozen outline; SIGNOFF PASS in both runs (28 and 29 checks pass), the 17 recorded figures equal; hand-off folder with manifest
+     - r17_release_1_0.rst

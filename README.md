@@ -2,28 +2,28 @@
 
 `gftt` selects the features that the tracker of a visual-inertial odometry chip follows. It takes 8-bit pixels from four 1280x800 global-shutter cameras, one pixel a cycle at 850 MHz, scores each pixel by the smaller eigenvalue of its structure tensor over a 3x3 window, keeps strict 3x3 maxima and the best six per 64x64 cell, and sends out those that lie clear of the tracker's current features. It is one flat level on a reduced ASAP7 cell list, with 13 SRAM macros, in a fixed 106.65 x 413.37 um strip between the frame-buffer reader (west) and the tracker (east).
 
-<img src="runs/r15_route.png" width="110" alt="routed layout of gftt, run R15">
+<img src="runs/r15_route.png" width="110" alt="routed layout of gftt, run R15, equal to release 1.0">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst), the review findings with their tests in [doc/design_review.rst](doc/design_review.rst), and the runs in [runs/runs.rst](runs/runs.rst), with the closure of the first sign-off's misses in [runs/closure.rst](runs/closure.rst).
 
 ## Status
 
-Signed off: run R16, a clean checkout of commit 999ab07 (RTL of commit 658d8f6, `WINDOW` 3), ended in `SIGNOFF PASS gftt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars, `signoff/pending` empty. Its layout and its 17 recorded figures equal those of R15 (commit 95a6ec5, `make signoff SIGNOFF_FLAGS=--record`). Release 1.0 is not yet cut.
+Release 1.0 is commit d824b29 (RTL of commit 658d8f6, `WINDOW` 3), tagged `v1.0`. In run R17 a clean checkout of it, with `build/` empty, ran `make signoff SIGNOFF_FLAGS=--record`, then `make signoff SIGNOFF_FLAGS=--release`, then `make views`. Both sign-off runs ended in SIGNOFF PASS (`29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars), with `signoff/pending` empty, and every own check passed. Its layout and figures equal those of R15 and R16 ([runs/r17_release_1_0.rst](runs/r17_release_1_0.rst)). The test command `.ci/run` passed (11 steps, 0 failed, 22 min) in a clean clone of commit e22e8be with an empty HOME; the commits after it change only documents and records.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup, core clock at SS | 1,176 ps with 35 ps uncertainty and 5% OCV | +60.7 ps (TT +223, FF +305) | R16, 999ab07 |
-| hold at SS and FF, both modes | 10 ps uncertainty | +28.5 ps at SS, +3.4 ps at FF | R16, 999ab07 |
-| core-domain skew | at most 80 ps | 75.8 ps at SS | R16, 999ab07 |
-| port registers from the mean clock arrival | within 50 ps | 48.3 ps at SS | R16, 999ab07 |
-| clock slew at register pins | 60 ps at TT | 56.2 ps | R16, 999ab07 |
-| pixel cycles, four-camera workload | at least 95% | 98.13% | R16, 999ab07 |
-| size | about 50,000 cells, `WINDOW` 3 to 7 | 52,946 cells | R16, 999ab07 |
-| die area, outline fixed at RTL freeze | at most 44,086 um2 | 44,086 um2 (core 102.33 x 409.05 um, 52.00%) | R16, 999ab07 |
-| SLVT share | at most 32% of cells | 5.74% | R16, 999ab07 |
-| scan | eight chains within one flop | 1,102 or 1,103 flops, shift simulation passes | R16, 999ab07 |
-| static IR drop | at most 2% a rail | 0.80% at 77.5 mW (memory power estimated) | R16, 999ab07 |
-| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, release bars | R16, 999ab07 |
+| setup, core clock at SS | 1,176 ps with 35 ps uncertainty and 5% OCV | +60.7 ps (TT +223, FF +305) | R17, d824b29 |
+| hold at SS and FF, both modes | 10 ps uncertainty | +28.5 ps at SS, +3.4 ps at FF | R17, d824b29 |
+| core-domain skew | at most 80 ps | 75.8 ps at SS | R17, d824b29 |
+| port registers from the mean clock arrival | within 50 ps | 48.3 ps at SS | R17, d824b29 |
+| clock slew at register pins | 60 ps at TT | 56.2 ps | R17, d824b29 |
+| pixel cycles, four-camera workload | at least 95% | 98.13% | R17, d824b29 |
+| size | about 50,000 cells, `WINDOW` 3 to 7 | 52,946 cells | R17, d824b29 |
+| die area, outline fixed at RTL freeze | at most 44,086 um2 | 44,086 um2 (core 102.33 x 409.05 um, 52.00%) | R17, d824b29 |
+| SLVT share | at most 32% of cells | 5.74% | R17, d824b29 |
+| scan | eight chains within one flop | 1,102 or 1,103 flops, shift simulation passes | R17, d824b29 |
+| static IR drop | at most 2% a rail | 0.80% at 77.5 mW (memory power estimated) | R17, d824b29 |
+| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, release bars | R17, d824b29 |
 
 Closed: specification, reference model and review tables; RTL and testbench (ten runs, mutants, coverage, gate-level runs); every stage from synthesis to GDS with the ECO stage; the project's own checks (scan shift, four-state start-up, skew, Vt share, floorplan with the frozen outline, cell list, reset proof); the hand-off views (`make views`).
 
