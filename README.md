@@ -32,7 +32,7 @@ Open and known weaknesses:
 - Little margin, not reworked: hold at FF +3.4 ps (`u_score.u_isqrt` stage 3 to stage 4, whose capture clock-gate branch arrives 46 ps after the launch branch), skew 75.8 ps against 80, and the pixel input registers (`u_pixel_input.in_data`) 48.3 ps before the mean arrival against 50. The flow leaves `scan_en` free, so hold repair also serves the shift paths: R06 needed 6,891 hold buffers, and of R04's 7,023 some 4,169 drive a scan input directly.
 - The memories have typical-only timing views (derated 10%) and estimated power, so the figures that rest on them are estimates. The Liberty views of the block carry the functional constraints only.
 - The mutants check passes with one survivor, the core reset taken away from `u_line_buffer.ram_read`; `make check-reset-proof` proves it changes no signal while resets last two cycles or more, and no test within the specification can fail on it.
-- The stand-alone shift SDC of the hand-off counts its port budgets from the register nearest the mean arrival in its writing session (`u_line_buffer.g_row[2].current[65]`), not from the one that the sign-off picked at SS (`u_tensor.columns_b[33]`), so read back it gives +20.55 ps of hold on `pix_eol` where the sign-off read +31.7 ps. Why the two sessions pick different registers was not traced.
+- The stand-alone shift SDC of the hand-off counts its port budgets from the register nearest the mean arrival in its writing session (`u_line_buffer.g_row[2].current[65]`), not from the one that the sign-off picked at SS (`u_tensor.columns_b[33]`), so read back it gives +20.55 ps of hold on `pix_eol` where the sign-off read +31.7 ps. In the writing session `scan_en` is already held at 1 when the budgets are set, and only the 3,666 `clk_core` registers outside the clock-gated units then count as clock sinks (mean 477.1 ps at SS, in OpenROAD and in plain OpenSTA alike), while the sign-off's shift session counts all 8,592 (mean 491.2 ps). Release 1.0 hands off the SDC as written.
 - The router's own checker, run by the probe `runs/probes/router_markers.tcl` on R15's final database, reported markers that moved with its gcell step (43, 1 and 106) and never recurred, while sign-off's routing check and the DRC of the GDS pass.
 
 ## Use
