@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.0 is commit d824b29 (RTL of commit 658d8f6, `WINDOW` 3), tagged `v1.0`. In run R17 a clean checkout of it, with `build/` empty, ran `make signoff SIGNOFF_FLAGS=--record`, then `make signoff SIGNOFF_FLAGS=--release`, then `make views`. Both sign-off runs ended in SIGNOFF PASS (`29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars), with `signoff/pending` empty, and every own check passed. Its layout and figures equal those of R15 and R16 ([runs/r17_release_1_0.rst](runs/r17_release_1_0.rst)). The test command `.ci/run` passed (11 steps, 0 failed, 21 min) in a clean clone of commit 1c72892 with an empty HOME; the commit after it changes only the README.
+Release 1.0 is commit d824b29 (RTL of commit 658d8f6, `WINDOW` 3), tagged `v1.0`. In run R17 a clean checkout of it, with `build/` empty, ran `make signoff SIGNOFF_FLAGS=--record`, then `make signoff SIGNOFF_FLAGS=--release`, then `make views`. Both sign-off runs ended in SIGNOFF PASS (`29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars), with `signoff/pending` empty, and every own check passed. Its layout and figures equal those of R15 and R16 ([runs/r17_release_1_0.rst](runs/r17_release_1_0.rst)). The test command `.ci/run` passed (11 steps, 0 failed, 21 min) in a clean clone of commit 1c72892 with an empty HOME; the commits after it change only the README.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
