@@ -329,3 +329,182 @@ fix come from the full run of the changed flow (R20).
      - The plan now says the tap drives a few cells placed at the tap, with
        the tap arrivals of R19 spread by 9 ps at SS.
      - R19
+
+Margin register of release 1.2
+-------------------------------
+
+The MARGIN register of release 1.2 was reviewed with only the requirements
+and the changed specification. Commits around a ``pix_sof`` transfer, both
+resets with MARGIN set, margins from ``B - 1`` to ``B + 1`` and up to 255,
+the 32 x 16 frame, and the interaction with suppression, cell selection, the
+walk, the empty-frame word and the size check were worked through the text
+cycle by cycle and pixel by pixel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - The core loads a copy with MARGIN 20 at the same edge that takes the
+       ``pix_sof`` pixel of a 192 x 64 frame, and the copy before it had
+       MARGIN 0. Frame sequencing in the plan, the interface's row for a copy
+       loaded around a ``pix_sof`` transfer and its new row for a MARGIN
+       commit give the frame ``E`` = 20. Configuration and status says that a
+       copy loaded in the same cycle as a ``pix_sof`` transfer applies from
+       the frame after, which gives ``E`` = 3, and the interface's row for
+       two commits before a frame start says "loaded before", which also
+       leaves the edge out. A strict maximum above the threshold at
+       (10, 30) is sent under one reading and not under the other. A load
+       one edge earlier or one edge later reads the same in every text.
+     - high
+     - Configuration and status should say that a copy loaded at the edge
+       that takes a ``pix_sof`` pixel applies to that frame, and one loaded
+       at a later edge from the next frame. The row for two commits should
+       read "loaded at or before the edge that takes its ``pix_sof`` pixel".
+       The load edge should be named as the edge at which the core raises
+       ``acknowledge``, so that a test can place it.
+     - ``+test=margin`` steps the commit over ring phases until the core
+       raises ``acknowledge`` one edge before, at and one edge after the
+       ``pix_sof`` transfer, with MARGIN 0 before and 20 after, and checks
+       every frame against one whole copy
+   * - M2
+     - The Verification table of the plan has no run for the margin. The
+       ``config`` run covers every register under the map of release 1.1, in
+       which a write of 0x5A to register 11 reads back 0x00, and on release
+       1.2 it reads 0x5A. The ``errors`` run covers the error cases of
+       release 1.1 and not the new one (``M`` = 8 on a 32 x 16 frame).
+     - medium
+     - The Verification table should gain ``margin`` (commits around the
+       ``pix_sof`` transfer, ring and core resets with MARGIN set, the border
+       cases below, ``M`` = 255, a 33 x 40 frame at ``M`` = 16 with its one
+       column ``x`` = 16) and ``margin_workload`` (the four-camera 192 x 64
+       workload with MARGIN changed between frames, and the pixel share).
+       The ``config`` row should name the read-back of register 11 and
+       registers 12 to 15 reading 0, and ``errors`` should include the margin
+       that leaves no position.
+     - ``+test=margin``, ``+test=margin_workload``, ``config``, ``errors``
+   * - M3
+     - At ``M`` = 2 the text promises the candidates of ``M`` = 0 and
+       nothing more. It does not say that feature words leave in the same
+       cycles or that ``pix_ready`` and ``trk_ready`` follow the same
+       cycles, and release 1.1 gives some of its timing only approximately
+       (``pix_ready`` about 260 cycles after a core reset). A testbench can
+       therefore compare ``M`` = 2 with ``M`` = 0 only as lists of words, and
+       it cannot prove that ``M <= B`` behaves exactly as release 1.1.
+       Register 11 also reads 2 where release 1.1 read 0.
+     - medium
+     - Candidates should say that with ``M <= B`` and the same inputs every
+       port carries the same transfers in the same cycles as with
+       ``M`` = 0, and that ``M`` = 0 behaves as release 1.1 at every port
+       and in every register except register 11, which returns its byte.
+     - ``+test=margin`` runs one stimulus at ``M`` = 0, 1, 2 and 3 and
+       compares the cycle of every port transfer with the run at 0. The runs
+       of release 1.1 pass unchanged with MARGIN at its reset value.
+   * - M4
+     - Release 1.1 ignored writes to register 11, so its software could
+       write it. A write of 0x40 there, followed by a commit of 192 x 64,
+       now gives ``M`` = 64 and ``2E`` = 128 >= 64. Every frame then sends
+       only the empty-frame word, with no flag and no refused commit.
+     - medium
+     - Registers in the interface should say that a write to register 11
+       that release 1.1 ignored now takes effect at the next commit, and
+       that software written for release 1.1 must leave register 11 at 0x00
+       or write it with at most ``B``.
+     - ``+test=margin`` writes 0x40 to register 11, commits 192 x 64 and
+       expects the empty-frame word in every frame and ``refused_size`` at 0
+   * - M5
+     - Frame sizes in the plan still says that the lower limits leave a
+       candidate region at every ``WINDOW``. A legal commit of 32 x 16 with
+       ``M`` = 8 gives ``E`` = 8 and rows 8 to 7, so there is none, and
+       ``M`` = 7 leaves rows 7 and 8 only.
+     - low
+     - Frame sizes should say that the lower limits leave a candidate region
+       while ``M <= B``, and that a larger margin can leave none because the
+       size check does not read it.
+     - ``+test=margin`` (32 x 16 at ``M`` = 0, 3, 7 and 8)
+   * - M6
+     - A ring reset alone comes while the core holds MARGIN 20. The
+       interface says that the core keeps this margin until the next commit
+       reaches it, and the plan's Resets says the same of the whole copy.
+       A core reset alone before any commit then raises ``need``, and the
+       ring sends its reset set, so the next frame runs at 1280 x 800 with
+       ``E`` = 3 and no commit. The interface's Registers paragraph also
+       gives Configuration and status as the place of the reset rules, which
+       stand in Resets.
+     - low
+     - Resets (ring reset alone) and the interface's row for core traffic
+       during a ring reset should say that the core keeps its loaded copy
+       until the next transfer, which follows the next commit or the next
+       core reset. The Registers paragraph should name Resets.
+     - ``+test=margin`` (ring reset with MARGIN 20 loaded, a frame at
+       ``E`` = 20 while MARGIN reads 0, then a core reset alone and a
+       1280 x 800 frame at ``E`` = 3)
+
+The other cases held. A core reset in mid-frame with MARGIN set loads the
+committed set through ``need`` before ``pix_ready`` rises, so the next frame
+uses the committed margin. The margins ``B - 1`` and ``B`` give the
+candidates of ``M`` = 0, ``M`` = ``B`` + 1 drops exactly the columns ``B``
+and ``W - 1 - B`` and the rows ``B`` and ``H - 1 - B``, ``2E >= W`` and
+``2E >= H`` are the exact conditions for an empty region, and ``M`` = 255 on
+32 x 16 leaves no position. The
+suppression, cell selection, lists, walk, budget, empty-frame word and size
+check need no change.
+
+ECO plan of release 1.2
+-----------------------
+
+The plan to patch the margin register into release 1.1's routed database was
+reviewed before the ECO ran. Each case below was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A new configuration flop of ``pixel_input`` placed on the leaf of a
+       clock gate copy misses the load at ``pix_sof`` while the gated unit
+       idles, and the frame runs with a stale margin.
+     - high
+     - Each new flop hangs on a leaf that already clocks flops of its own
+       unit, and for ``clk_core`` only on leaves under a band's free head.
+       The ECO stage lists the branch of every new flop.
+     - branch list of the ECO run, gate-level runs of the bench on the final
+       netlist, ``equiv``
+   * - E2
+     - Three runs added to the bench give 13 runs, and the bench check
+       allows 12.
+     - medium
+     - The patch adds two runs, one directed run and one workload.
+     - bench check of the ECO configuration (12 runs)
+   * - E3
+     - 24 new ``clk_ring`` flops at the start of chain 4 make it 24 flops
+       longer than the others, and the floorplan and scan check fails its
+       one-flop rule.
+     - medium
+     - Chain 4 hands its last core flops to the ends of chains with room,
+       and the new core flops go into those chains.
+     - floorplan and scan check and scan shift on the ECO database
+   * - E4
+     - Bottom-edge cases placed at ``y = H - E + 1`` lie past the frame's
+       last row for small ``E`` and test nothing.
+     - low
+     - The directed run places candidates at ``y`` = ``H - 1 - E`` and
+       ``H - E``.
+     - ``+test=margin``
+   * - E5
+     - Nothing ran the locked bench on the ECO's RTL, so a change of
+       behaviour at ``M`` = 0 could pass unseen.
+     - medium
+     - The ECO configuration runs the locked bench with its ten runs on the
+       patched RTL as a run of its own.
+     - ``design,bench`` of the ECO configuration with the locked bench

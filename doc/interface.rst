@@ -335,13 +335,24 @@ Registers are byte wide on ``clk_ring``. Unused bits read 0.
      - bit 0 ``framing_error``, bit 1 ``camera_mismatch``, bit 2
        ``refused_size``; writing 1 to a bit clears it
      - 0x00
-   * - 11 to 15
+   * - 11
+     - MARGIN
+     - ``margin[7:0]``, candidate margin ``M`` in pixels (from release 1.2;
+       before it, register 11 reads 0 and ignores writes)
+     - 0x00
+   * - 12 to 15
      -
      - read 0, write ignored
      -
 
-Reads of registers 0 to 8 return the bytes as written. A commit does not
-change them. ``pending`` is high while a committed set has not yet been sent
+Reads of registers 0 to 8 and 11 return the bytes as written. A commit does not
+change them. MARGIN joins the committed set, the transfer copy and the core's
+loaded copy with the other fields, under the same rules for commits, transfers
+and both resets (``doc/plan.rst``, Configuration and status, and Resets), and a
+frame applies it from its start (``doc/plan.rst``, Candidates). The size check
+does not read it. Release 1.1 ignored writes to register 11, which now take
+effect at the next commit, so software written for release 1.1 must leave
+register 11 at 0x00 or write it with at most ``B`` (3 at ``WINDOW`` 3). ``pending`` is high while a committed set has not yet been sent
 to the core.
 
 Status flags
@@ -392,13 +403,24 @@ Colliding requests
      - The transfer carries the set committed before that cycle, and
        ``pending`` stays set for the new one.
    * - two commits before a frame start
-     - The frame uses the copy loaded before its ``pix_sof`` transfer. Which
+     - The frame uses the copy loaded at or before the edge that takes its
+       ``pix_sof`` pixel. Which
        of the two that is depends on the transfer timing, so a test waits for
        ``pending = 0`` and 8 ``clk_ring`` cycles before it sends the frame.
    * - copy loaded around a ``pix_sof`` transfer
      - The frame uses the copy that stands after the edge that takes its
        ``pix_sof`` pixel. A copy loaded at that edge applies to the frame,
-       and a copy loaded at a later edge applies from the next frame.
+       and a copy loaded at a later edge applies from the next frame. This
+       holds for every field of the copy, MARGIN too: a frame never mixes
+       the margin of one copy with the size or threshold of another.
+   * - commit of a new MARGIN while a frame streams in
+     - The frame in progress keeps its margin. The new margin applies from
+       the first frame whose ``pix_sof`` transfer comes at or after the edge
+       that loads the copy.
+   * - MARGIN that leaves no position (``2E >= W`` or ``2E >= H``, with
+       ``E = max(B, M)`` and ``B`` = 3 at ``WINDOW`` 3)
+     - The frame streams in and its walk runs as usual, and it sends only
+       the empty-frame word.
    * - ring read of COMMIT while a transfer starts
      - The read returns ``pending`` as it stands in the cycle the node takes
        the data byte. Both sides are in one clock domain, so the outcome is
@@ -453,7 +475,9 @@ Colliding requests
        synchronizer. A clear request completes after the reset.
    * - core traffic during a ring reset
      - Pixels, tracked sets and feature words go on, and the frame in
-       progress keeps its configuration. Flags set in the core stay set and
+       progress keeps its configuration. MARGIN reads 0x00 after the reset,
+       while the core keeps the margin of its loaded copy until the next
+       transfer, which follows the next commit or the next core reset. Flags set in the core stay set and
        show in STATUS after the reset. The core keeps its loaded copy.
        ``ring_in_ready`` and ``ring_out_valid`` are low.
    * - both resets

@@ -57,7 +57,8 @@ Data path
        the scored region
      -
    * - ``suppress_unit``
-     - border, threshold, strict 3 x 3 maxima, score code of the centre
+     - border and margin, threshold, strict 3 x 3 maxima, score code of the
+       centre
      - three 256 x 64
    * - ``cell_heap``
      - best six candidates of each cell, band flush in raster order
@@ -232,15 +233,30 @@ scores 32 and 33 both have code ``0x50``, 34 has ``0x51`` and 65,535 has
 Candidates
 ~~~~~~~~~~
 
-A position is a candidate when all of the following hold:
+From release 1.2 the register MARGIN gives a margin ``M`` (8 bits, 0 to
+255 pixels), and the candidate border is ``E = max(B, M)``. Releases 1.0 and
+1.1 have no MARGIN register and behave as ``M = 0``, so ``E = B``. A position
+is a candidate when all of the following hold:
 
-* ``B <= x <= W - 1 - B`` and ``B <= y <= H - 1 - B``
+* ``E <= x <= W - 1 - E`` and ``E <= y <= H - 1 - E``
 * its score is greater than the 16-bit threshold
 * its score is greater than the score of each of its eight neighbours
 
 Equal neighbours suppress each other, so a flat top gives no candidate. Every
 neighbour of a position inside the border lies in the scored region. Two
 candidates in one row are at least two columns apart.
+
+The margin changes only which positions may be candidates. Scores and the
+3 x 3 comparison are unchanged, so a position just inside the margin still
+loses to a greater neighbour that lies outside it. Every ``M <= B`` gives
+exactly the candidates of ``M = 0``, and with the same inputs every port then
+carries the same transfers in the same cycles as release 1.1, register 11
+aside, which returns its byte. A margin with ``2E >= W`` or
+``2E >= H`` leaves no position, and every frame then sends only the
+empty-frame word. The tracker cuts a patch around each feature that it
+follows, so the chip's firmware sets ``M`` to at least half the tracker's patch
+size, and no place in the heap or the budget goes to a feature that cannot be
+tracked.
 
 Cell selection
 ~~~~~~~~~~~~~~
@@ -481,9 +497,10 @@ Frame sizes
 A size is legal when ``32 <= W <= 1280`` and ``16 <= H <= 800``, for every
 ``WINDOW``. The upper limits are the camera size. The score lines hold exactly
 1,280 columns, and every other memory holds more.
-The lower limits leave a candidate region at every ``WINDOW`` (at ``WINDOW`` 7
-it spans columns 5 to ``W - 6`` and rows 5 to ``H - 6``). A commit with any
-other size is refused.
+While ``M <= B``, the lower limits leave a candidate region at every
+``WINDOW`` (at ``WINDOW`` 7 it spans columns 5 to ``W - 6`` and rows 5 to
+``H - 6``). The size check does not read the margin, so a larger margin can
+leave none (32 x 16 at ``M`` = 8). A commit with any other size is refused.
 
 .. list-table:: Memory use at 1280 x 800
    :header-rows: 1
@@ -586,7 +603,8 @@ Frame sequencing
 
 A pixel with ``pix_sof`` starts a frame. The block takes the frame's camera
 from ``pix_cam``, counts pixels from (0, 0) and applies the configuration
-(threshold, distance, budget, ``W``, ``H``) of the core's loaded copy. The
+(threshold, distance, budget, ``W``, ``H`` and, from release 1.2, the margin
+``M``) of the core's loaded copy. The
 copy applied is the one that stands after the clock edge that takes the
 ``pix_sof`` pixel, so a copy loaded at that edge or before applies to the
 frame, and a copy loaded at a later edge applies from the next frame. The
@@ -651,8 +669,10 @@ The ring node, the byte registers and the commit logic run on ``clk_ring``. The
 register map and the packet format are in ``doc/interface.rst``.
 
 A write to COMMIT checks the size in the byte registers. A legal size copies
-the byte registers into the committed set and sets ``pending``. An illegal
-size leaves the committed set unchanged and sets ``refused_size``.
+the byte registers, MARGIN among them, into the committed set and sets
+``pending``. An illegal size leaves the committed set unchanged and sets
+``refused_size``. The size check reads only ``W`` and ``H``: every margin is
+legal.
 
 The committed set moves into the core by a four-phase handshake on levels. Each
 level crosses through a two-flop ``synchronizer``.
@@ -668,10 +688,13 @@ level crosses through a two-flop ``synchronizer``.
 #. The ring drops ``request`` on synchronized ``acknowledge = 1``.
 #. The core drops ``acknowledge`` on synchronized ``request = 0``.
 
-The transfer copy changes only while both levels are low. The loaded copy is
-56 bits, ``{threshold[15:0], distance[7:0], budget[10:0], width[10:0],
-height[9:0]}``, and it is applied at the next frame start only. A copy loaded in
-the same cycle as a ``pix_sof`` transfer applies from the frame after. While
+The transfer copy changes only while both levels are low. The committed set,
+the transfer copy and the loaded copy are 64 bits from release 1.2,
+``{margin[7:0], threshold[15:0], distance[7:0], budget[10:0], width[10:0],
+height[9:0]}`` (56 bits without ``margin`` in releases 1.0 and 1.1), and the
+loaded copy is applied at the next frame start only. A copy loaded at or
+before the edge that takes the ``pix_sof`` pixel applies to that frame, and a
+copy loaded at a later edge applies from the next frame. While
 ``need`` is high, ``pix_ready`` is low.
 
 ``framing_error`` and ``camera_mismatch`` are sticky in the core and reach the
@@ -726,8 +749,9 @@ lost (``doc/interface.rst``, Transfers).
        clear requests and their pending bits return to 0. The core keeps
        running with its loaded copy and its flags, and a frame in progress is
        not disturbed. A clear request cut by the reset may or may not have
-       cleared its flag. The core keeps its loaded copy until the next commit,
-       even though the ring then reads reset values.
+       cleared its flag. The core keeps its loaded copy, MARGIN included,
+       until the next transfer, which follows the next commit or the next
+       core reset, even though the ring then reads reset values.
    * - both resets
      - Every register takes its reset value. The core raises ``need``, the
        ring sends its reset set and the first frame runs with it. The order in
@@ -785,9 +809,12 @@ Error cases
    * - ring byte pairing broken (a command byte after a command byte)
      - none
      - forwarded unchanged, performs nothing
-   * - access to register 11 to 15
+   * - access to register 12 to 15 (11 to 15 before release 1.2)
      - none
      - reads 0, write ignored
+   * - margin that leaves no position (``2E >= W`` or ``2E >= H``)
+     - none
+     - the frame runs as usual and sends only the empty-frame word
 
 Every flag is sticky until it is cleared through STATUS or by the reset of its
 domain.
@@ -1379,6 +1406,86 @@ At 647 and 53,895 cycles the share falls below 95%. The stall of a frame is
 the drain, the flush of the last band, the walk (two cycles a candidate), disc
 marking and the grid clear (``ceil(H / 16) * ceil(W / 256)`` cycles). The four
 cameras need 491.5 Mpixel/s, and 95% of 850 MHz is 807.5 Mpixel/s.
+
+Margin patch of release 1.2
+---------------------------
+
+Release 1.2 adds MARGIN as an ECO on release 1.1's final database. The RTL
+change is ``eco/margin_rtl.patch``, which make applies to a copy of the RTL,
+so the frozen RTL still builds release 1.1. The copy is synthesized with the
+same script, and ``eco/cones.py`` compares the two netlists sink by sink. A
+sink is a flop's D or clock pin, an input of a clock gate or a memory, or an
+output port, and sinks are matched by cell and pin name. A sink is changed
+when its logic reads a new flop or gives other values on random words at the
+matched leaves. The fan-in cones of the changed and new sinks, taken from the
+patched netlist down to flop outputs, memory outputs, clock gates and ports,
+are the patch.
+
+.. list-table:: Registers of the patch
+   :header-rows: 1
+
+   * - unit
+     - register
+     - flops
+     - clock
+   * - ``config_regs``
+     - ``margin``, ``committed_set[63:56]``
+     - 16
+     - ``clk_ring``
+   * - ``config_cdc_ring``
+     - ``transfer_set[63:56]``
+     - 8
+     - ``clk_ring``
+   * - ``config_cdc_core``
+     - ``config_copy[63:56]``
+     - 8
+     - ``clk_core``, free
+   * - ``pixel_input``
+     - ``frame_margin``
+     - 8
+     - ``clk_core``, free
+   * - ``suppress_unit``
+     - ``margin_low`` (``M + B``), ``margin_x_end`` (``W + B - M``),
+       ``margin_y_end`` (``H + B - M``), ``decision_in_margin``
+     - 33
+     - ``clk_core``, free
+
+The bounds are registered every cycle from the frame's fields, as the row end
+is, and the window stage compares the window position against them. A
+position ``x`` sits ``B`` columns behind the window, so ``x >= M`` and
+``x <= W - 1 - M`` read ``margin_low <= x + B < margin_x_end``, and likewise
+in ``y``. The changed sinks are the D pins of ``u_suppress.sup_candidate``,
+which now also needs ``decision_in_margin``, and of the eight
+``u_ring_node.ring_out_data`` flops, whose read path gains register 11.
+
+The patched netlist of the ECO run holds 73 new flops and 669 logic cells in
+the cones of the 9 changed sinks and the new flops, so the patch adds 742
+cells. The rewired scan hops (73 flops put into chains and the hand-over below)
+may each need a hold buffer, so the patch's count is 742 + 76 = 818 cells, and
+the ECO configuration allows twice that, 1,636 cells added, with repair
+buffers. The cones of the changed sinks in release 1.1 become dead once the
+sinks move to the new cones: 139 cells of the frozen synthesized netlist, 143
+on release 1.1's database with the repair buffers on them. These are the start
+cells that the patch removes. No start cell moves.
+
+The stage ``eco/margin.tcl`` takes release 1.1's final database, adds the
+patch with every start cell in place, removes the logic left without loads and
+places each new cell at the mean of the pins that it connects, for detailed
+placement to legalize with every start cell locked. A new flop hangs on the
+nearest leaf that already clocks flops of its own unit. For ``clk_core`` this
+is a leaf under a band's free head, because the three core units of the patch
+run free, and a flop on a clock gate copy's leaf would miss the load while its
+gated neighbour idles. The ``clk_ring`` flops hang on ring leaves. Repair then
+sizes and buffers only the patch's cells and the nets whose pins changed, and
+only the changed nets are routed again.
+
+The 24 new ``clk_ring`` flops start chain 4 ahead of the 228 ring flops, so
+one hop still crosses between the clocks. The 8,893 flops then give five chains
+of 1,112 and three of 1,111. Chain 4 would hold 1,126, so it hands its last 14
+core flops to the ends of two chains with room, which takes three pins a
+chain (the two gates and the first handed flop). The 49 new core flops go in
+ahead of the nearest member of a chain with room, a member on the same leaf
+counted 20 um nearer, never between a synchronizer's two stages.
 
 Verification
 ------------
