@@ -359,91 +359,74 @@ cycle by cycle and pixel by pixel.
        the frame after, which gives ``E`` = 3, and the interface's row for
        two commits before a frame start says "loaded before", which also
        leaves the edge out. A strict maximum above the threshold at
-       (10, 30) is sent under one reading and not under the other. A load
-       one edge earlier or one edge later reads the same in every text.
+       (10, 30) is sent under one reading and not under the other.
      - high
-     - Configuration and status should say that a copy loaded at the edge
-       that takes a ``pix_sof`` pixel applies to that frame, and one loaded
-       at a later edge from the next frame. The row for two commits should
-       read "loaded at or before the edge that takes its ``pix_sof`` pixel".
-       The load edge should be named as the edge at which the core raises
-       ``acknowledge``, so that a test can place it.
-     - ``+test=margin`` steps the commit over ring phases until the core
-       raises ``acknowledge`` one edge before, at and one edge after the
-       ``pix_sof`` transfer, with MARGIN 0 before and 20 after, and checks
-       every frame against one whole copy
+     - Configuration and status and the row for two commits now say that a
+       copy loaded at or before the edge that takes the ``pix_sof`` pixel
+       applies to that frame, and one loaded at a later edge from the next
+       frame. The specification gives no latency from the COMMIT byte to the
+       load, so a test cannot place the load edge itself.
+     - ``+test=margin`` commits a copy that differs in margin and threshold
+       0 to 23 core cycles before a ``pix_sof`` transfer, accepts either
+       whole copy there, and requires the older copy for a commit after the
+       transfer and the newer one in the next frame
    * - M2
-     - The Verification table of the plan has no run for the margin. The
-       ``config`` run covers every register under the map of release 1.1, in
-       which a write of 0x5A to register 11 reads back 0x00, and on release
-       1.2 it reads 0x5A. The ``errors`` run covers the error cases of
-       release 1.1 and not the new one (``M`` = 8 on a 32 x 16 frame).
+     - The Verification table of the plan lists ten runs, and none of them
+       sets MARGIN, so nothing there shows a frame with a margin, a read-back
+       of register 11 or the empty-frame word of a margin that leaves no
+       position.
      - medium
-     - The Verification table should gain ``margin`` (commits around the
-       ``pix_sof`` transfer, ring and core resets with MARGIN set, the border
-       cases below, ``M`` = 255, a 33 x 40 frame at ``M`` = 16 with its one
-       column ``x`` = 16) and ``margin_workload`` (the four-camera 192 x 64
-       workload with MARGIN changed between frames, and the pixel share).
-       The ``config`` row should name the read-back of register 11 and
-       registers 12 to 15 reading 0, and ``errors`` should include the margin
-       that leaves no position.
-     - ``+test=margin``, ``+test=margin_workload``, ``config``, ``errors``
+     - The table gains the runs ``margin`` and ``margin_workload`` of the
+       patched bench.
+     - ``+test=margin``, ``+test=margin_workload``
    * - M3
-     - At ``M`` = 2 the text promises the candidates of ``M`` = 0 and
-       nothing more. It does not say that feature words leave in the same
+     - At ``M`` = 2 the text promised the candidates of ``M`` = 0 and
+       nothing more. It did not say that feature words leave in the same
        cycles or that ``pix_ready`` and ``trk_ready`` follow the same
-       cycles, and release 1.1 gives some of its timing only approximately
-       (``pix_ready`` about 260 cycles after a core reset). A testbench can
-       therefore compare ``M`` = 2 with ``M`` = 0 only as lists of words, and
-       it cannot prove that ``M <= B`` behaves exactly as release 1.1.
-       Register 11 also reads 2 where release 1.1 read 0.
+       cycles, so a testbench could not hold ``M <= B`` to release 1.1's
+       behaviour.
      - medium
-     - Candidates should say that with ``M <= B`` and the same inputs every
-       port carries the same transfers in the same cycles as with
-       ``M`` = 0, and that ``M`` = 0 behaves as release 1.1 at every port
-       and in every register except register 11, which returns its byte.
-     - ``+test=margin`` runs one stimulus at ``M`` = 0, 1, 2 and 3 and
-       compares the cycle of every port transfer with the run at 0. The runs
-       of release 1.1 pass unchanged with MARGIN at its reset value.
+     - Candidates now says that with ``M <= B`` every port carries the same
+       transfers in the same cycles as release 1.1, register 11 aside.
+     - The locked bench's ten runs pass on the patched RTL at ``M`` = 0.
+       ``+test=margin`` compares the words at ``M`` = 2 and 3 with the
+       model. No run compares the port cycles at ``M`` = 1 to 3 with those
+       at 0, so that part of the rule is held by the RTL's structure only.
    * - M4
      - Release 1.1 ignored writes to register 11, so its software could
        write it. A write of 0x40 there, followed by a commit of 192 x 64,
        now gives ``M`` = 64 and ``2E`` = 128 >= 64. Every frame then sends
        only the empty-frame word, with no flag and no refused commit.
      - medium
-     - Registers in the interface should say that a write to register 11
-       that release 1.1 ignored now takes effect at the next commit, and
-       that software written for release 1.1 must leave register 11 at 0x00
-       or write it with at most ``B``.
-     - ``+test=margin`` writes 0x40 to register 11, commits 192 x 64 and
-       expects the empty-frame word in every frame and ``refused_size`` at 0
+     - Registers in the interface says that a write to register 11 now takes
+       effect at the next commit, and that software written for release 1.1
+       must leave it at 0x00 or write at most ``B``.
+     - ``+test=margin`` (``M`` = 32 on 192 x 64 and ``M`` = 255 give the
+       empty-frame word, with STATUS read as 0 after every commit)
    * - M5
-     - Frame sizes in the plan still says that the lower limits leave a
+     - Frame sizes in the plan still said that the lower limits leave a
        candidate region at every ``WINDOW``. A legal commit of 32 x 16 with
-       ``M`` = 8 gives ``E`` = 8 and rows 8 to 7, so there is none, and
-       ``M`` = 7 leaves rows 7 and 8 only.
+       ``M`` = 8 gives ``E`` = 8 and rows 8 to 7, so there is none.
      - low
-     - Frame sizes should say that the lower limits leave a candidate region
-       while ``M <= B``, and that a larger margin can leave none because the
-       size check does not read it.
-     - ``+test=margin`` (32 x 16 at ``M`` = 0, 3, 7 and 8)
+     - Frame sizes now says that the lower limits leave a candidate region
+       while ``M <= B``, and that a larger margin can leave none.
+     - ``model/test_model.py`` (``2E >= W`` or ``2E >= H`` gives no
+       candidate), ``+test=margin`` (``M`` = 32 and 255)
    * - M6
      - A ring reset alone comes while the core holds MARGIN 20. The
-       interface says that the core keeps this margin until the next commit
-       reaches it, and the plan's Resets says the same of the whole copy.
-       A core reset alone before any commit then raises ``need``, and the
-       ring sends its reset set, so the next frame runs at 1280 x 800 with
-       ``E`` = 3 and no commit. The interface's Registers paragraph also
-       gives Configuration and status as the place of the reset rules, which
-       stand in Resets.
+       interface said that the core keeps this margin until the next commit
+       reaches it. A core reset alone before any commit then raises
+       ``need``, and the ring sends its reset set, so the next frame runs
+       at 1280 x 800 with ``E`` = 3 and no commit.
      - low
-     - Resets (ring reset alone) and the interface's row for core traffic
-       during a ring reset should say that the core keeps its loaded copy
-       until the next transfer, which follows the next commit or the next
-       core reset. The Registers paragraph should name Resets.
-     - ``+test=margin`` (ring reset with MARGIN 20 loaded, a frame at
-       ``E`` = 20 while MARGIN reads 0, then a core reset alone and a
-       1280 x 800 frame at ``E`` = 3)
+     - Resets and the interface's row for core traffic during a ring reset
+       now say that the core keeps its loaded copy until the next transfer,
+       which follows the next commit or the next core reset. The Registers
+       paragraph names Resets.
+     - ``+test=margin`` (ring reset in mid-frame with ``M`` = 10 loaded:
+       that frame and the next keep ``M`` = 10, and a later commit gives
+       ``M`` = 0). The core reset alone after a ring reset, with no commit
+       between, is not run.
 
 The other cases held. A core reset in mid-frame with MARGIN set loads the
 committed set through ``need`` before ``pix_ready`` rises, so the next frame

@@ -1496,6 +1496,10 @@ reference model, whose expected words ``tests/gen_cases.py`` writes into
 ``tests/cases``. It judges every output in every cycle once each domain's
 reset has acted. Sign-off runs it on the RTL, with coverage and mutants, and
 on the synthesized and final netlists from random and all-ones starts.
+Release 1.2's bench is the locked bench with ``eco/margin_tb.patch`` applied to
+a copy, which adds the two margin runs and reads MARGIN in its register checks.
+The ECO's sign-off configuration also runs the locked bench with its ten runs
+on the patched RTL, where MARGIN stays at its reset value.
 
 .. list-table::
    :header-rows: 1
@@ -1531,6 +1535,14 @@ on the synthesized and final netlists from random and all-ones starts.
    * - ``tracked``
      - sets of another camera, empty sets, words outside the frame, sets
        offered before the frame starts
+   * - ``margin`` (release 1.2)
+     - candidates at ``x`` = ``E - 1``, ``E``, ``W - 1 - E``, ``W - E`` and
+       likewise in ``y`` for ``M`` = 2, 3, 4, 10, 69 and 130, ``M`` = 31, 32
+       and 255, a commit of MARGIN 0 to 23 cycles before a ``pix_sof``
+       transfer, read-back of register 11, a ring reset and a core reset with
+       MARGIN set, and an access in the first cycle after each
+   * - ``margin_workload`` (release 1.2)
+     - the ``workload`` frames with MARGIN 12, and the pixel share
 
 The mutants check of sign-off leaves one survivor in control logic: the core
 reset stuck inactive in the logic of ``u_line_buffer.ram_read`` alone. No run

@@ -10,6 +10,7 @@ MIN_WIDTH = 32
 MAX_WIDTH = 1280
 MIN_HEIGHT = 16
 MAX_HEIGHT = 800
+MAX_MARGIN = 255
 
 
 def legal_size(width, height):
@@ -24,6 +25,12 @@ def half_window(window):
 
 def border(window):
     return half_window(window) + 2
+
+
+def candidate_edge(window, margin=0):
+    if not 0 <= margin <= MAX_MARGIN:
+        raise ValueError(f"margin must be 0 .. {MAX_MARGIN}, not {margin}")
+    return max(border(window), margin)
 
 
 def _isqrt_array(values):
@@ -96,18 +103,19 @@ def code_of(score):
     return (position << 4) | mantissa
 
 
-def candidates(image, window, threshold):
-    return strict_maxima(score_map(image, window), window, threshold)
+def candidates(image, window, threshold, margin=0):
+    return strict_maxima(score_map(image, window), window, threshold, margin)
 
 
-def strict_maxima(scores, window, threshold):
+def strict_maxima(scores, window, threshold, margin=0):
     scores = np.asarray(scores, dtype=np.int64)
     height, width = scores.shape
-    edge = border(window)
+    edge = candidate_edge(window, margin)
     if width - 2 * edge < 1 or height - 2 * edge < 1:
         return []
 
-    # strict 3x3 maxima above the threshold inside the border
+    # strict 3x3 maxima above the threshold inside the border and margin,
+    # compared with every neighbour, also those outside the margin
     centre = scores[edge:height - edge, edge:width - edge]
     keep = centre > threshold
     for dy in (-1, 0, 1):
@@ -218,9 +226,9 @@ def walk(kept, width, height, distance, budget, tracked):
     return accepted
 
 
-def frame_features(image, window, threshold, distance, budget, tracked):
+def frame_features(image, window, threshold, distance, budget, tracked, margin=0):
     height, width = np.asarray(image).shape
-    kept = cell_best(candidates(image, window, threshold))
+    kept = cell_best(candidates(image, window, threshold, margin))
     return walk(kept, width, height, distance, budget, tracked)
 
 
@@ -257,15 +265,15 @@ def split_word(word):
 
 
 def sequence_words(frames, window):
-    # frames: dicts with image, camera, threshold, distance, budget, tracked,
-    # in input order after a core reset
+    # frames: dicts with image, camera, threshold, distance, budget, tracked
+    # and optionally margin, in input order after a core reset
     started = [0, 0, 0, 0]
     words = []
     for frame in frames:
         camera = frame["camera"]
         features = frame_features(
             frame["image"], window, frame["threshold"], frame["distance"],
-            frame["budget"], frame["tracked"],
+            frame["budget"], frame["tracked"], frame.get("margin", 0),
         )
         words += output_words(features, started[camera], camera)
         started[camera] = (started[camera] + 1) & 0xFFFF

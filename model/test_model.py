@@ -247,3 +247,75 @@ def test_maxima_are_strict_and_inside_border():
     scores[10, 29] = 90
     assert model.strict_maxima(scores, 3, 0) == [(20, 8, 40)]
     assert model.strict_maxima(scores, 3, 40) == []
+
+
+def peak_map(width, height, peaks):
+    scores = np.zeros((height, width), dtype=np.int64)
+    for x, y in peaks:
+        scores[y, x] = 50
+    return scores
+
+
+@pytest.mark.parametrize("margin", [2, 3, 4, 10])
+def test_margin_edges(margin):
+    width, height = 64, 48
+    edge = max(model.border(3), margin)
+    outer = {"x": (edge - 1, width - edge), "y": (edge - 1, height - edge)}
+    inner = {"x": (edge, width - 1 - edge), "y": (edge, height - 1 - edge)}
+    for columns in (outer["x"], inner["x"]):
+        for rows in (outer["y"], inner["y"]):
+            peaks = [(x, y) for x in columns for y in rows]
+            peaks += [(x, height // 2) for x in columns] + [(width // 2, y) for y in rows]
+            found = [(x, y) for x, y, _ in model.strict_maxima(peak_map(width, height, peaks), 3, 0, margin)]
+            assert found == sorted(
+                [(x, y) for x, y in peaks if edge <= x <= width - 1 - edge and edge <= y <= height - 1 - edge],
+                key=lambda p: (p[1], p[0]))
+            if columns == inner["x"] and rows == inner["y"]:
+                assert len(found) == 8
+
+
+@pytest.mark.parametrize("window", [3, 5, 7])
+def test_margin_up_to_border_is_unchanged(window):
+    image = np.random.default_rng(20 + window).integers(0, 256, size=(40, 72))
+    plain = model.candidates(image, window, 0)
+    assert plain
+    for margin in range(model.border(window) + 1):
+        assert model.candidates(image, window, 0, margin) == plain
+    assert model.candidates(image, window, 0, model.border(window) + 1) != plain
+
+
+@pytest.mark.parametrize(
+    "width, height, margin, left",
+    [(32, 40, 15, True), (32, 40, 16, False), (40, 16, 7, True), (40, 16, 8, False), (1280, 800, 255, True)],
+)
+def test_margin_that_leaves_no_position(width, height, margin, left):
+    scores = np.zeros((height, width), dtype=np.int64)
+    scores[1:-1, 1:-1] = np.random.default_rng(5).integers(1, 1000, size=(height - 2, width - 2))
+    found = model.strict_maxima(scores, 3, 0, margin)
+    assert bool(found) is left
+    assert all(margin <= x <= width - 1 - margin and margin <= y <= height - 1 - margin for x, y, _ in found)
+
+
+def test_margin_keeps_neighbours_outside():
+    # the peak outside the margin still suppresses its lower neighbour inside
+    scores = peak_map(48, 48, [(9, 20), (30, 30)])
+    scores[20, 10] = 40
+    assert model.strict_maxima(scores, 3, 0) == [(9, 20, 50), (30, 30, 50)]
+    assert model.strict_maxima(scores, 3, 0, 10) == [(30, 30, 50)]
+
+
+def test_margin_out_of_range():
+    with pytest.raises(ValueError):
+        model.strict_maxima(np.zeros((16, 32), dtype=np.int64), 3, 0, 256)
+
+
+def test_margin_in_frame_sequence():
+    image = np.zeros((64, 64), dtype=np.int64)
+    image[5:8, 5:8] = 120
+    image[30:33, 30:33] = 120
+    frame = {"image": image, "camera": 1, "threshold": 0, "distance": 0, "budget": 10, "tracked": []}
+    plain = model.sequence_words([frame], 3)
+    assert plain == model.sequence_words([dict(frame, margin=3)], 3)
+    assert len(plain) == 2
+    narrow = model.sequence_words([dict(frame, margin=7)], 3)
+    assert [(model.split_word(w)["x"], model.split_word(w)["y"]) for w in narrow] == [(31, 31)]

@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Writes the testbench scripts tests/cases/<test>.hex from the reference model.
 
+With --margin-cases DIR it writes only the scripts of the margin register, DIR/margin.hex
+and DIR/margin_workload.hex, for the testbench of release 1.2.
+
 Each script is a list of 64-bit words read by tb/gftt_tb.sv with $readmemh.
 Word 0 is the number of frame records. A record is a 16-word header followed
 by its rectangles, its tracked sets and its expected output words.
@@ -14,23 +17,32 @@ by its rectangles, its tracked sets and its expected output words.
   6, 7         framing error kind and its pixel index or count
   8            pixel count after which the core is reset (0: none)
   9            flags (see FLAG_*)
-  10           applied configuration {threshold16, distance8, budget11, width11, height10}
+  10           configuration {margin8, threshold16, distance8, budget11, width11, height10}
+               written for the frame, with margin 0 in the runs of release 1.1
   11           number of tracked sets
   12           when the sets are offered: [63:62] 0 at once, 1 after pixel [31:0] of
                this frame, 2 after pixel [31:0] of the previous frame
-  13           number of expected output words
+  13           number of expected output words [15:0], and of the other allowed outcome [31:16]
   14           STATUS flags expected after the frame (bit 0 framing, bit 1 camera)
-  15           output words accepted before a core reset (FLAG_RESET_OUTPUT)
+  15           output words accepted before a core reset (FLAG_RESET_OUTPUT), or core
+               cycles from the commit's data byte to the pix_sof transfer, signed [31:0]
+               (FLAG_COMMIT_SOF)
 
   rectangle    x0[10:0], y0[20:11], x1[31:21], y1[41:32], level[50:42] signed,
                noise mask[58:51]
   tracked set  camera << 16 | word count, then the {y16, x16} words
+  expected     the expected output words, then those of the other allowed outcome
+
+A record of the margin run may expect the words of a copy other than the one that it
+writes: the copy loaded before a commit that comes after its pix_sof or is refused, or
+either of the two copies around a commit that meets its pix_sof.
 
 A pixel is the background, plus a textured block pattern, plus hashed noise,
 plus every rectangle that holds it, clamped to 0..255. The testbench computes
 the same integer formula.
 """
 
+import argparse
 import sys
 from pathlib import Path
 
@@ -50,6 +62,10 @@ FLAG_RESET_BEFORE = 4
 FLAG_CONTINUE_CUT = 8
 FLAG_RESET_OUTPUT = 16
 FLAG_HOLD = 32
+FLAG_COMMIT_SOF = 64
+FLAG_RING_RESET = 128
+FLAG_REFUSE = 256
+FLAG_KEEP_MARGIN = 512
 
 ERROR_NONE = 0
 ERROR_EARLY_EOF = 1
@@ -129,13 +145,13 @@ def config(threshold, distance, budget, width, height):
 
 
 def frame(cfg, camera, seed=1, blocks=0, noise=0, background=60, rects=(), tracked=None,
-          error=ERROR_NONE, error_param=0, cut=0, flags=0, offer=(OFFER_AT_ONCE, 0), reset_output=0):
+          error=ERROR_NONE, error_param=0, cut=0, flags=0, offer=(OFFER_AT_ONCE, 0), reset_output=0, margin=0):
     return {
-        "config": cfg, "send": (cfg[3], cfg[4]), "camera": camera, "seed": seed, "blocks": blocks,
+        "config": cfg, "margin": margin, "send": (cfg[3], cfg[4]), "camera": camera, "seed": seed, "blocks": blocks,
         "noise": noise, "background": background, "rects": list(rects),
         "sets": tracked if tracked is not None else [(camera, [outside(cfg)])],
         "error": error, "error_param": error_param, "cut": cut, "flags": flags, "offer": offer,
-        "reset_output": reset_output, "status": 0,
+        "reset_output": reset_output, "status": 0, "copies": None, "offset": 0,
     }
 
 
@@ -150,7 +166,7 @@ def word(x, y):
 def features_marked(frame, points):
     """Features with discs marked around the given points, even outside the frame (clipped to the grid)."""
     threshold, distance, budget, width, height = frame["config"]
-    kept = model.cell_best(model.candidates(processed_image(frame), WINDOW, threshold))
+    kept = model.cell_best(model.candidates(processed_image(frame), WINDOW, threshold, frame["margin"]))
     grid = model.OccupancyGrid(width, height, distance)
     for x, y in points:
         grid.mark(x, y)
@@ -168,7 +184,8 @@ def features_of(frame, tracked=None):
     threshold, distance, budget, width, height = frame["config"]
     if tracked is None:
         tracked = marked_words(frame)
-    return model.frame_features(processed_image(frame), WINDOW, threshold, distance, budget, tracked)
+    return model.frame_features(processed_image(frame), WINDOW, threshold, distance, budget, tracked,
+                                frame["margin"])
 
 
 def marked_words(frame):
@@ -187,6 +204,7 @@ def sequence(frames):
         if item["flags"] & FLAG_RESET_BEFORE:
             numbers = [0, 0, 0, 0]
         item["expected"] = []
+        item["alternative"] = []
         if item["error"] == ERROR_NO_SOF:
             item["status"] = 1
             continue
@@ -199,7 +217,12 @@ def sequence(frames):
         if item["cut"]:
             numbers = [0, 0, 0, 0]
             continue
-        words = model.output_words(features_of(item), number, item["camera"])
+        copies = item["copies"] or [(item["config"], item["margin"])]
+        outcomes = [model.output_words(features_of(dict(item, config=cfg, margin=margin)), number, item["camera"])
+                    for cfg, margin in copies]
+        words = outcomes[0]
+        item["alternative"] = outcomes[1] if len(outcomes) > 1 else []
+        assert not item["alternative"] or item["alternative"][0] != words[0], "the first word must tell the outcomes apart"
         if item["flags"] & FLAG_RESET_OUTPUT:
             assert len(words) > item["reset_output"] + 1
             words = words[:item["reset_output"]]
@@ -210,9 +233,9 @@ def sequence(frames):
 
 # script
 
-def pack_config(cfg):
+def pack_config(cfg, margin=0):
     threshold, distance, budget, width, height = cfg
-    return (threshold << 40) | (distance << 32) | (budget << 21) | (width << 10) | height
+    return (margin << 56) | (threshold << 40) | (distance << 32) | (budget << 21) | (width << 10) | height
 
 
 def script(frames):
@@ -220,27 +243,28 @@ def script(frames):
     for index, item in enumerate(frames):
         width, height = item["send"]
         kind, pixel = item["offer"]
+        final_word = item["offset"] & MASK32 if item["flags"] & FLAG_COMMIT_SOF else item["reset_output"]
         words += [
             (0xF5 << 56) | index, width, height, item["camera"],
             item["seed"] | (item["blocks"] << 32) | (item["noise"] << 40) | (item["background"] << 48),
             len(item["rects"]), item["error"], item["error_param"], item["cut"], item["flags"],
-            pack_config(item["config"]), len(item["sets"]), (kind << 62) | pixel,
-            len(item["expected"]), item["status"], item["reset_output"],
+            pack_config(item["config"], item["margin"]), len(item["sets"]), (kind << 62) | pixel,
+            len(item["expected"]) | (len(item["alternative"]) << 16), item["status"], final_word,
         ]
         for x0, y0, x1, y1, level, noise in item["rects"]:
             words.append(x0 | (y0 << 11) | (x1 << 21) | (y1 << 32) | ((level & 0x1FF) << 42) | (noise << 51))
         for camera, tracked in item["sets"]:
             words.append((camera << 16) | len(tracked))
             words += tracked
-        words += item["expected"]
+        words += item["expected"] + item["alternative"]
     return words
 
 
-def write(name, frames):
+def write(name, frames, folder=OUT):
     sequence(frames)
     lines = ["// generated by tests/gen_cases.py from the reference model, do not edit"]
     lines += ["%016x" % w for w in script(frames)]
-    (OUT / (name + ".hex")).write_text("\n".join(lines) + "\n")
+    (folder / (name + ".hex")).write_text("\n".join(lines) + "\n")
     total = sum(len(f["expected"]) for f in frames)
     print("%-13s %3d frames %6d words" % (name, len(frames), total))
 
@@ -285,9 +309,9 @@ def beside_pair(frame_now, frame_next):
     assert with_foreign != with_own, "the next camera's set must change this frame if it were marked"
 
 
-def workload():
+def workload(margin=0):
     cfg = config(10, 12, 100, 192, 64)
-    frames = [frame(cfg, camera, seed=101 + k, blocks=1, noise=7, background=20)
+    frames = [frame(cfg, camera, seed=101 + k, blocks=1, noise=7, background=20, margin=margin)
               for k, camera in enumerate([0, 1, 2, 3, 0, 1, 2, 3])]
     frames[0]["flags"] = FLAG_CONFIGURE
     for k in range(len(frames) - 1):
@@ -585,6 +609,156 @@ def tracked():
     return frames
 
 
+# margin runs
+
+def peak(x, y, level):
+    return (x - 1, y - 1, x + 2, y + 2, level, 0)
+
+
+def in_margin(item, x, y, margin=None):
+    edge = model.candidate_edge(WINDOW, item["margin"] if margin is None else margin)
+    width, height = item["send"]
+    return edge <= x <= width - 1 - edge and edge <= y <= height - 1 - edge
+
+
+def positions(features):
+    return sorted((f[0], f[1]) for f in features)
+
+
+def masked_positions(item):
+    """Candidates if the scores outside the margin were cleared before the 3 x 3 comparison."""
+    scores = model.score_map(processed_image(item), WINDOW)
+    height, width = scores.shape
+    edge = model.candidate_edge(WINDOW, item["margin"])
+    masked = np.zeros_like(scores)
+    masked[edge:height - edge, edge:width - edge] = scores[edge:height - edge, edge:width - edge]
+    return positions(model.strict_maxima(masked, WINDOW, item["config"][0], item["margin"]))
+
+
+def margin_edge_frame(cfg, margin, columns, rows, camera, middles):
+    """Peaks at the crossings of the given columns and rows, and where they meet the frame's middle."""
+    width, height = cfg[3], cfg[4]
+    points = [(x, y) for x in columns for y in rows]
+    points += [(x, height // 2) for x in columns] + [(width // 2, y) for y in rows][:middles - 2]
+    rects = [peak(x, y, 100 + 6 * k) for k, (x, y) in enumerate(points)]
+    item = frame(cfg, camera, background=60, rects=rects, margin=margin)
+    assert positions(features_of(dict(item, margin=0))) == sorted(p for p in points if in_margin(item, *p, margin=0))
+    assert positions(features_of(item)) == sorted(p for p in points if in_margin(item, *p))
+    return item
+
+
+def margin_edges(margin, width, height, sides, camera):
+    edge = model.candidate_edge(WINDOW, margin)
+    columns = {"outer": (edge - 1, width - edge), "inner": (edge, width - 1 - edge)}
+    rows = {"outer": (edge - 1, height - edge), "inner": (edge, height - 1 - edge)}
+    cfg = config(0, 3, 2047, width, height)
+    frames = []
+    for column_side, row_side in sides:
+        # a cell keeps six, so small frames, which lie in two cells, get four middle peaks and large ones two
+        item = margin_edge_frame(cfg, margin, columns[column_side], rows[row_side], (camera + len(frames)) % 4,
+                                 4 if width <= 128 else 2)
+        if column_side == row_side == "outer" and edge > BORDER:
+            assert masked_positions(item) != positions(features_of(item)), "an outer peak must hide its inner neighbour"
+        if column_side == row_side == "inner":
+            assert len(features_of(item)) == len(item["rects"])
+        frames.append(item)
+    frames[0]["flags"] = FLAG_CONFIGURE
+    return frames
+
+
+def textured(cfg, camera, seed, margin, flags=0):
+    return frame(cfg, camera, seed=seed, blocks=1, noise=7, background=20, flags=flags, margin=margin)
+
+
+def differs(item, margin):
+    return features_of(item) != features_of(dict(item, margin=margin))
+
+
+def margin_run():
+    frames = []
+
+    # candidates on both sides of every edge of the margin
+    every = [(column, row) for column in ("outer", "inner") for row in ("outer", "inner")]
+    for margin in (2, 3, 4, 10):
+        frames += margin_edges(margin, 96, 48, every, len(frames))
+    for margin in (69, 130):
+        size = 2 * margin + 24
+        frames += margin_edges(margin, size, size, [("outer", "outer"), ("inner", "inner")], len(frames))
+
+    # margins that leave two rows, none, and the largest margin
+    cfg = config(0, 3, 2047, 192, 64)
+    inner = [(31, 31), (160, 32), (70, 32), (120, 31)]
+    outer = [(50, 30), (140, 33)]
+    item = frame(cfg, 0, background=60, rects=[peak(x, y, 100 + 10 * k) for k, (x, y) in enumerate(inner + outer)],
+                 flags=FLAG_CONFIGURE, margin=31)
+    assert positions(features_of(item)) == sorted(inner)
+    assert len(features_of(dict(item, margin=0))) == 6
+    frames.append(item)
+    outer = [(30, 31), (161, 32), (60, 33), (130, 30)]
+    item = frame(cfg, 1, background=60, rects=[peak(x, y, 100 + 10 * k) for k, (x, y) in enumerate(outer + [(96, 32)])],
+                 margin=31)
+    assert positions(features_of(item)) == [(96, 32)]
+    frames.append(item)
+    cfg = config(10, 12, 100, 192, 64)
+    for k in range(2):
+        item = textured(cfg, 2 + k, 900 + 3 * k, 32, FLAG_CONFIGURE if k == 0 else 0)
+        assert features_of(item) == [] and features_of(dict(item, margin=0)) and features_of(dict(item, margin=31))
+        frames.append(item)
+    item = textured(config(10, 12, 100, 96, 48), 0, 902, 255, FLAG_CONFIGURE)
+    assert features_of(item) == [] and features_of(dict(item, margin=0))
+    frames.append(item)
+
+    # commits of another margin and threshold after, around and before the pix_sof transfer
+    copies = [(config(0, 3, 2047, 96, 16), 0), (config(2000, 3, 2047, 96, 16), 5)]
+    rects = [peak(4, 8, 140), peak(40, 8, 110), peak(80, 8, 60)]
+    sweep = frame(copies[0][0], 0, background=60, rects=rects)
+    mixes = [features_of(dict(sweep, config=cfg, margin=margin)) for cfg in (c[0] for c in copies)
+             for margin in (c[1] for c in copies)]
+    assert len({tuple(f) for f in mixes}) == 4, "a frame that mixes two copies must show it"
+    loaded = copies[0]
+    for k, offset in enumerate([None, -400, None, -1] + list(range(24)) + [None]):
+        written = loaded
+        if offset is not None:
+            written = copies[1] if loaded == copies[0] else copies[0]
+        item = dict(sweep, config=written[0], margin=written[1], camera=k % 4, rects=list(rects),
+                    sets=[(k % 4, [outside(written[0])])])
+        if k == 0:
+            item["flags"] = FLAG_CONFIGURE
+        elif offset is not None:
+            item["flags"] = FLAG_COMMIT_SOF
+            item["offset"] = offset
+            item["copies"] = [loaded] if offset < 0 else [written, loaded]
+        loaded = written
+        frames.append(item)
+
+    # a ring reset in mid-frame, and a commit of MARGIN's reset value
+    cfg = config(10, 12, 100, 96, 48)
+    group = [textured(cfg, 1, 910, 10, FLAG_CONFIGURE | FLAG_RING_RESET), textured(cfg, 2, 911, 10),
+             textured(cfg, 3, 912, 0, FLAG_CONFIGURE | FLAG_KEEP_MARGIN)]
+    assert differs(group[0], 0) and differs(group[1], 0) and differs(group[2], 10)
+    frames += group
+
+    # a core reset in mid-frame after a refused commit of another margin
+    group = [textured(cfg, 0, 920, 10, FLAG_CONFIGURE), textured(cfg, 0, 921, 4, FLAG_REFUSE),
+             textured(cfg, 0, 922, 10)]
+    group[1]["cut"] = 96 * 20 + 7
+    assert differs(group[2], 4) and differs(group[2], 0)
+    frames += group
+    return frames
+
+
+def margin_workload():
+    frames = workload(margin=12)
+    assert all(differs(item, 0) for item in frames)
+    return frames
+
+
+MARGIN_RUNS = {
+    "margin": margin_run,
+    "margin_workload": margin_workload,
+}
+
+
 RUNS = {
     "workload": workload,
     "big_frames": big_frames,
@@ -600,8 +774,21 @@ RUNS = {
 
 
 def main():
+    parser = argparse.ArgumentParser(description="testbench scripts from the reference model")
+    parser.add_argument("names", nargs="*", help="runs to write into tests/cases (default: all of release 1.1)")
+    parser.add_argument("--margin-cases", type=Path, metavar="DIR",
+                        help="write only the runs of the margin register, into DIR")
+    options = parser.parse_args()
+    if options.margin_cases:
+        if options.names:
+            parser.error("--margin-cases writes the margin runs alone")
+        options.margin_cases.mkdir(parents=True, exist_ok=True)
+        for name, build in MARGIN_RUNS.items():
+            write(name, build(), options.margin_cases)
+        return
+
     OUT.mkdir(parents=True, exist_ok=True)
-    names = sys.argv[1:] or list(RUNS)
+    names = options.names or list(RUNS)
     for name in names:
         write(name, RUNS[name]())
 

@@ -1,0 +1,344 @@
+set start_dir [file normalize [expr {[info exists ::env(ECO_START_DIR)] ? $::env(ECO_START_DIR) : "build/pnr"}]]
+read_db $start_dir/6_final.odb
+set both_corners 1
+source [file join [file dirname [info script]] .. flow common.tcl]
+source $flow_dir/scan_pairs.tcl
+set ::clock_tree_built 1
+read_sdc $flow_dir/sdc/gftt_func.sdc
+unset_case_analysis [get_ports scan_en]
+
+read_spef -corner SS $start_dir/6_final_SS.spef
+read_spef -corner FF $start_dir/6_final_FF.spef
+report_worst_slack -max
+report_worst_slack -min
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(ECO_PATCH)
+set start_insts [llength [$block getInsts]]
+remove_fillers
+global_route -start_incremental
+
+# nets of the patch
+# a net of the patched netlist gets a new net, a leaf is the frozen flop's own output net
+proc reference_net {reference} {
+  global block
+  lassign $reference kind name pin_name
+  switch $kind {
+    net {
+      set net [$block findNet margin_eco_net_$name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block margin_eco_net_$name]
+      }
+      return $net
+    }
+    pin {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: the patch reads $name, which the database does not hold"
+      }
+      return [[pin $inst $pin_name] getNet]
+    }
+    port {
+      # an input port reaches the logic through its port buffer
+      set net [[$block findBTerm $name] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          return [[pin [$iterm getInst] Y] getNet]
+        }
+      }
+      return $net
+    }
+  }
+  error "eco: reference $reference is not a net, pin or port"
+}
+
+# patch cells
+set new_insts {}
+foreach entry $patch_cells {
+  lassign $entry name master_name pins
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] margin_eco_$name]
+  foreach item $pins {
+    lassign $item pin_name reference
+    [pin $inst $pin_name] connect [reference_net $reference]
+  }
+  lappend new_insts $inst
+}
+set new_flops {}
+foreach entry $patch_flops {
+  lassign $entry name master_name pins
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: $name is in the database already"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+  foreach item $pins {
+    lassign $item pin_name reference
+    [pin $inst $pin_name] connect [reference_net $reference]
+  }
+  lappend new_insts $inst
+  lappend new_flops $inst
+}
+puts "eco: [llength $patch_cells] cone cells and [llength $new_flops] flops added"
+
+# changed sinks
+set old_nets {}
+foreach entry $patch_sinks {
+  lassign $entry target reference
+  lassign $target kind name pin_name
+  set iterm [pin [$block findInst $name] $pin_name]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [reference_net $reference]
+  puts "eco: $name/$pin_name moves to [[reference_net $reference] getName]"
+}
+
+# logic left without loads
+set removed {}
+set nets $old_nets
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  if {[$block findNet [$net getName]] eq "NULL"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|ICG|fakeram)} $master]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    lappend removed "[$inst getName] $master"
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}
+set stream [open $build_dir/removed_cells.txt w]
+puts $stream [join $removed "\n"]
+close $stream
+puts "eco: [llength $removed] cells left without loads are removed"
+
+# first places
+# each new cell sits at the mean of the pins that it connects to, found by repeated averaging from the placed pins
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list $x $y
+}
+set die [$block getDieArea]
+foreach inst $new_insts {
+  set place($inst) [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
+}
+for {set round 0} {$round < 40} {incr round} {
+  foreach inst $new_insts {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {SE SI CLK}} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        if {[info exists place($other_inst)]} {
+          lassign $place($other_inst) x y
+        } else {
+          lassign [pin_point $other] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count} {
+      set place($inst) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+}
+foreach inst $new_insts {
+  lassign $place($inst) x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# clock leaves
+# a new flop takes the nearest leaf that already clocks flops of its own unit; a core unit's flops hang only on leaves
+# under a band's free head, never under a clock gate copy, whose gate may be off while the unit runs
+proc unit_of {name} {
+  string range $name 0 [expr {[string last . [regsub {\\\[.*$} $name ""]] - 1}]
+}
+set leaf_use {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $new_flops} continue
+  set net [[pin $inst CLK] getNet]
+  if {$net eq "NULL"} continue
+  set unit [unit_of [$inst getName]]
+  set leaf [$net getName]
+  if {![string match *clock_free* $leaf] && ![string match *clk_ring* $leaf]} continue
+  dict set unit_leaves $unit $leaf $net
+}
+set branch_file [open $build_dir/new_flop_branches.txt w]
+foreach inst $new_flops {
+  set unit [unit_of [$inst getName]]
+  if {![dict exists $unit_leaves $unit]} {
+    error "eco: no free or ring leaf clocks unit $unit of [$inst getName]"
+  }
+  lassign $place($inst) x y
+  set best ""
+  dict for {leaf net} [dict get $unit_leaves $unit] {
+    if {[dict exists $leaf_use $leaf] && [dict get $leaf_use $leaf] >= 4} continue
+    lassign [pin_point [$net getFirstOutput]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: every leaf of unit $unit is full"
+  }
+  [pin $inst CLK] connect $best
+  dict incr leaf_use [$best getName]
+  puts $branch_file [format "%s %s %s %.1f" [$inst getName] [$best getName] [[[$best getFirstOutput] getInst] getName] \
+    [ord::dbu_to_microns [expr {int($best_distance)}]]]
+}
+close $branch_file
+
+# scan chains
+source [file join [file dirname [info script]] margin_scan.tcl]
+
+# nets whose pins changed
+set touched {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net $old_nets {
+  if {[$block findNet [$net getName]] ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach entry $handed {
+  foreach net [lrange $entry 2 end] {
+    dict set touched [$net getName] $net
+  }
+}
+puts "eco: [dict size $touched] nets change pins"
+
+# repair of what the patch breaks
+# every start cell and every net that kept its pins is held, so that repair sizes and buffers only the patch
+set start_cells {}
+foreach inst [$block getInsts] {
+  if {$inst ni $new_insts} {
+    lappend start_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]]} {
+    lappend held_nets $net
+  }
+}
+foreach object [concat $start_cells $held_nets] {
+  $object setDoNotTouch 1
+}
+
+# the ring-to-core chain hop keeps the hold uncertainty and exceptions of the release's own ECO stage, set once the
+# new flops exist
+unset_path_exceptions -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_ring] \
+  -to [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "lib_pin_name == D"]
+set_clock_uncertainty -hold 150 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 20
+foreach object [concat $start_cells $held_nets] {
+  $object setDoNotTouch 0
+}
+
+# hold of the patch's endpoints
+# repair_timing -hold stops with RSZ-3009 where a path runs through a held net, so each endpoint of the patch below
+# 12 ps of hold gets buffers ahead of its pin, one at a time
+set hold_pins {}
+foreach inst $new_flops {
+  lappend hold_pins [$inst getName]/D [$inst getName]/SI
+}
+foreach entry $patch_sinks {
+  lassign [lindex $entry 0] kind name pin_name
+  lappend hold_pins $name/$pin_name
+}
+lappend hold_pins {*}$rewired_pins
+set hold_buffers 0
+foreach name $hold_pins {
+  for {set round 0} {$round < 8} {incr round} {
+    set slack [get_property [get_pins $name] slack_min]
+    if {$slack >= 12.0} break
+    set location [pin_point [pin [$block findInst [file dirname $name]] [file tail $name]]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+      -location [lmap value $location {ord::dbu_to_microns $value}] -buffer_name margin_eco_hold_$hold_buffers -net_name margin_eco_hold_net_$hold_buffers
+    incr hold_buffers
+  }
+  puts [format "eco: hold at %s %.1f ps after %d buffers" $name [get_property [get_pins $name] slack_min] $round]
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# legalization with every start cell locked
+set start_status {}
+foreach inst $start_cells {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend start_status $inst
+  }
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {$inst ni $start_cells} {
+    lappend added $inst
+  }
+}
+puts "eco: [llength $added] cells added in all"
+detailed_placement
+foreach inst $start_status {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# routing of the changed nets
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$block findNet $name] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
+set_thread_count 8
+detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
+check_antennas -report_file $build_dir/6_eco_antenna.rpt
+write_db $build_dir/6_eco.odb
