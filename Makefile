@@ -173,16 +173,18 @@ eco-synth: $(ECO_NETLIST)
 
 # the patch: cones of the changed and new sinks of the patched netlist
 ECO_PATCH = $(ECO_BUILD)/patch.json
-$(ECO_HASH)/patch.sha: $(ECO_NETLIST) $(SYNTH_NETLIST) FORCE
-	@sha256sum $(ECO_NETLIST) $(SYNTH_NETLIST) eco/cones.py eco/netlist.py > $@.new
+$(ECO_HASH)/patch.sha: $(ECO_NETLIST) $(SYNTH_NETLIST) $(PNR_BUILD)/6_final.odb FORCE
+	@sha256sum $(ECO_NETLIST) $(SYNTH_NETLIST) $(PNR_BUILD)/6_final.odb eco/cones.py eco/netlist.py eco/database_nets.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_PATCH): $(ECO_HASH)/patch.sha
-	python3 eco/cones.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --lib-dir $(LIB_BUILD) --out $@ \
-	  | tee $(ECO_BUILD)/patch.log
+	ECO_START_DIR=$(abspath $(PNR_BUILD)) ECO_NETS=$(abspath $(ECO_BUILD))/database_nets.txt \
+	  $(OPENROAD) eco/database_nets.tcl > $(ECO_BUILD)/database_nets.log 2>&1
+	python3 eco/cones.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --lib-dir $(LIB_BUILD) \
+	  --database-nets $(ECO_BUILD)/database_nets.txt --out $@ | tee $(ECO_BUILD)/patch.log
 
 # the ECO stage on release 1.1's final database, then fill, GDS and views as in release 1.1
 $(ECO_HASH)/margin.sha: $(PNR_BUILD)/6_final.odb $(ECO_PATCH) FORCE
-	@sha256sum $(PNR_BUILD)/6_final.odb $(PNR_BUILD)/scan_chains.txt $(ECO_PATCH) eco/margin.tcl eco/margin_scan.tcl \
+	@sha256sum $(PNR_BUILD)/6_final.odb $(PNR_BUILD)/scan_chains.txt $(ECO_PATCH) eco/margin.tcl eco/margin_scan.tcl eco/overlap_nets.py \
 	  $(SDC_FILES) $(COMMON) flow/scan_pairs.tcl > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_PNR)/6_eco.odb: $(ECO_HASH)/margin.sha

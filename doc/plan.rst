@@ -1458,26 +1458,38 @@ in ``y``. The changed sinks are the D pins of ``u_suppress.sup_candidate``,
 which now also needs ``decision_in_margin``, and of the eight
 ``u_ring_node.ring_out_data`` flops, whose read path gains register 11.
 
-The patched netlist of the ECO run holds 73 new flops and 669 logic cells in
-the cones of the 9 changed sinks and the new flops, so the patch adds 742
-cells. The rewired scan hops (73 flops put into chains and the hand-over below)
-may each need a hold buffer, so the patch's count is 742 + 76 = 818 cells, and
-the ECO configuration allows twice that, 1,636 cells added, with repair
-buffers. The cones of the changed sinks in release 1.1 become dead once the
-sinks move to the new cones: 139 cells of the frozen synthesized netlist, 143
-on release 1.1's database with the repair buffers on them. These are the start
-cells that the patch removes. No start cell moves.
+A net of a cone that gives the same random words (1,024 a net, neither
+nearly all zeros nor nearly all ones) as a net of the frozen netlist that the
+database still holds is taken from the database, and the cone stops there.
+The patched netlist holds 73 new flops, and the cones of the 9 changed sinks
+and the new flops hold 525 logic cells below 66 such nets, so the patch adds
+598 cells. Two buffers feed the new flops' scan enables, and each endpoint of
+the patch and each rewired scan hop (73 flops put into chains and the
+hand-over below) may need a hold buffer, so the patch's count is
+598 + 2 + 76 = 676 cells. The ECO configuration allows twice that, 1,352
+cells added. The cones of the changed sinks in release 1.1 that nothing reads
+once the sinks move to the new cones are the start cells that the patch
+removes: 113 on release 1.1's final database. No start cell moves.
 
 The stage ``eco/margin.tcl`` takes release 1.1's final database, adds the
 patch with every start cell in place, removes the logic left without loads and
-places each new cell at the mean of the pins that it connects, for detailed
-placement to legalize with every start cell locked. A new flop hangs on the
+places each new cell at the mean of the pins that it connects. An 8 x 8 um
+bin takes new cells up to a tenth of the area that its start cells leave
+free, a cell whose bin is full goes to the nearest bin with room, and detailed
+placement legalizes them with two free sites on each side and every start
+cell locked. Without the bins, the mean places put 600 of 800 new cells
+into 20 x 60 um beside the configuration registers and the clock tree's
+roots, where the router left about 300 violations that it could not clear. A new flop hangs on the
 nearest leaf that already clocks flops of its own unit. For ``clk_core`` this
 is a leaf under a band's free head, because the three core units of the patch
 run free, and a flop on a clock gate copy's leaf would miss the load while its
 gated neighbour idles. The ``clk_ring`` flops hang on ring leaves. Repair then
 sizes and buffers only the patch's cells and the nets whose pins changed, and
-only the changed nets are routed again.
+only the changed nets are routed again. The new flops of each clock take their
+scan enable from one new buffer on the scan enable net nearest to them, so
+that one net of the scan enable tree for each clock is routed again. Where the
+router leaves violations, the wires of the nets that they name are taken up
+and the route runs again, at most twice.
 
 The 24 new ``clk_ring`` flops start chain 4 ahead of the 228 ring flops, so
 one hop still crosses between the clocks. The 8,893 flops then give five chains

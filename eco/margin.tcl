@@ -20,7 +20,8 @@ remove_fillers
 global_route -start_incremental
 
 # nets of the patch
-# a net of the patched netlist gets a new net, a leaf is the frozen flop's own output net
+# a net of the patched netlist gets a new net; a leaf is the frozen flop's own output net, and a net that the frozen
+# netlist computes alike is taken from the database
 proc reference_net {reference} {
   global block
   lassign $reference kind name pin_name
@@ -38,6 +39,13 @@ proc reference_net {reference} {
         error "eco: the patch reads $name, which the database does not hold"
       }
       return [[pin $inst $pin_name] getNet]
+    }
+    frozen {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: the patch reuses net $name, which the database does not hold"
+      }
+      return $net
     }
     port {
       # an input port reaches the logic through its port buffer
@@ -172,9 +180,78 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
+# spreading
+# the mean places put 600 of the first run's 800 new cells into 20 x 60 um beside the configuration registers, where
+# the router left 305 violations that it could not clear; each 8 x 8 um bin now takes new cells up to a tenth of the
+# area that its start cells leave free, and a cell whose bin is full goes to the nearest bin with room
+set bin_size [ord::microns_to_dbu 8.0]
+set core [$block getCoreArea]
+set bin_columns [expr {[$core dx] / $bin_size + 1}]
+set bin_rows [expr {[$core dy] / $bin_size + 1}]
+proc bin_of {x y} {
+  global core bin_size bin_columns bin_rows
+  list [expr {min($bin_columns - 1, max(0, int($x - [$core xMin]) / $bin_size))}] \
+       [expr {min($bin_rows - 1, max(0, int($y - [$core yMin]) / $bin_size))}]
+}
+array set bin_room {}
+for {set column 0} {$column < $bin_columns} {incr column} {
+  for {set row 0} {$row < $bin_rows} {incr row} {
+    set bin_room($column,$row) [expr {double($bin_size) * $bin_size}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {$inst in $new_insts} continue
+  set box [$inst getBBox]
+  for {set x [$box xMin]} {$x < [$box xMax]} {incr x $bin_size} {
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $bin_size} {
+      lassign [bin_of $x $y] column row
+      set width [expr {min([$box xMax], $x + $bin_size) - $x}]
+      set height [expr {min([$box yMax], $y + $bin_size) - $y}]
+      set bin_room($column,$row) [expr {$bin_room($column,$row) - double($width) * $height}]
+    }
+  }
+}
+foreach key [array names bin_room] {
+  set bin_room($key) [expr {max(0.0, $bin_room($key) / 10.0)}]
+}
+set moved_to_room 0
+foreach inst $new_insts {
+  lassign $place($inst) x y
+  lassign [bin_of $x $y] column row
+  set box [$inst getBBox]
+  set area [expr {double([$box getDX]) * [$box getDY]}]
+  for {set reach 0} {$reach < max($bin_columns, $bin_rows)} {incr reach} {
+    set found ""
+    for {set dx -$reach} {$dx <= $reach && $found eq ""} {incr dx} {
+      set dy [expr {$reach - abs($dx)}]
+      foreach candidate [lsort -unique [list "[expr {$column + $dx}],[expr {$row + $dy}]" "[expr {$column + $dx}],[expr {$row - $dy}]"]] {
+        if {[info exists bin_room($candidate)] && $bin_room($candidate) >= $area} {
+          set found $candidate
+          break
+        }
+      }
+    }
+    if {$found ne ""} break
+  }
+  if {$found eq ""} {
+    error "eco: no bin has room for [$inst getName]"
+  }
+  set bin_room($found) [expr {$bin_room($found) - $area}]
+  lassign [split $found ,] new_column new_row
+  if {$new_column != $column || $new_row != $row} {
+    incr moved_to_room
+    set x [expr {[$core xMin] + $new_column * $bin_size + $bin_size / 2}]
+    set y [expr {[$core yMin] + $new_row * $bin_size + $bin_size / 2}]
+    set place($inst) [list $x $y]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  }
+}
+puts "eco: $moved_to_room new cells go to a bin with room"
+
 # clock leaves
 # a new flop takes the nearest leaf that already clocks flops of its own unit; a core unit's flops hang only on leaves
-# under a band's free head, never under a clock gate copy, whose gate may be off while the unit runs
+# under a band's free head, never under a clock gate copy, whose gate may be off while the unit runs; a leaf takes at
+# most eight, so that few clock nets are routed again
 proc unit_of {name} {
   string range $name 0 [expr {[string last . [regsub {\\\[.*$} $name ""]] - 1}]
 }
@@ -197,7 +274,7 @@ foreach inst $new_flops {
   lassign $place($inst) x y
   set best ""
   dict for {leaf net} [dict get $unit_leaves $unit] {
-    if {[dict exists $leaf_use $leaf] && [dict get $leaf_use $leaf] >= 4} continue
+    if {[dict exists $leaf_use $leaf] && [dict get $leaf_use $leaf] >= 8} continue
     lassign [pin_point [$net getFirstOutput]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -314,11 +391,34 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $added] cells added in all"
+
+# two free sites on each side of a new cell keep it from abutting start cells
+set_placement_padding -instances [lmap inst $added {get_cells [$inst getName]}] -left 2 -right 2
 detailed_placement
+set_placement_padding -instances [lmap inst $added {get_cells [$inst getName]}] -left 0 -right 0
 foreach inst $start_status {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# wires over the new cells
+# the new cells stand where fillers stood, under wires that the release's router ran on M1 and M2; those nets are
+# routed again too
+write_db $build_dir/6_eco_placed.odb
+set stream [open $build_dir/6_eco_new_cells.txt w]
+puts $stream [join [lmap inst $added {$inst getName}] "\n"]
+close $stream
+exec openroad -python -exit [file join [file dirname [info script]] overlap_nets.py] $build_dir/6_eco_placed.odb \
+  $build_dir/6_eco_new_cells.txt $build_dir/6_eco_overlap_nets.txt >@ stdout 2>@ stderr
+set stream [open $build_dir/6_eco_overlap_nets.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: $name of the overlap list is not in the database"
+  }
+  dict set touched $name $net
+}
+close $stream
 
 # routing of the changed nets
 foreach inst $added {
@@ -336,7 +436,54 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
 set_thread_count 8
-detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1
+
+# a pin beside the new cells can lose its access point (DRT-1231), on a net that the patch did not touch; the wires of
+# each net so named are taken up and the route runs again, at most three times
+proc route_attempt {} {
+  detailed_route -output_drc $::build_dir/6_eco_drc.rpt -verbose 1
+}
+proc route_round {} {
+  global block build_dir
+  for {set attempt 1} {[catch {tee -file $build_dir/6_eco_route.log route_attempt} message]} {incr attempt} {
+    set stream [open $build_dir/6_eco_route.log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {$attempt >= 3 || ![llength $pins]} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {line pin_name} $pins {
+      set net [[pin [$block findInst [file dirname $pin_name]] [file tail $pin_name]] getNet]
+      puts "eco: $pin_name has no access point, the wires of [$net getName] are taken up"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+# violations that the router leaves
+# in the first runs the router stopped at about 300 violations around the patch; the wires of every signal net that a
+# violation names are taken up and the route runs again, at most twice more
+for {set round 1} {1} {incr round} {
+  route_round
+  set stream [open $build_dir/6_eco_drc.rpt]
+  set report [read $stream]
+  close $stream
+  set violations [regexp -all {violation type:} $report]
+  puts "eco: route round $round leaves $violations violations"
+  if {!$violations || $round >= 3} break
+  set named {}
+  foreach {line name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set named $name $net
+    }
+  }
+  dict for {name net} $named {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: the wires of [dict size $named] nets named by violations are taken up"
+}
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }

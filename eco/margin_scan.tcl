@@ -30,7 +30,6 @@ proc insert_before {flop member} {
   set serial [pin $member SI]
   set net [$serial getNet]
   [pin $flop SI] connect $net
-  [pin $flop SE] connect [[pin $member SE] getNet]
   set output [[pin $flop QN] getNet]
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block "[$flop getName]_scan"]
@@ -156,6 +155,47 @@ foreach chain $order {
   set chain_room($chain) 0
   puts "eco: chain $ring_chain hands its last $count flops to chain $chain"
 }
+
+# scan enable of the new flops
+# each clock's new flops share one buffer, fed from the scan enable net of the chain member nearest to their mean
+# place, so that the patch reroutes one net of the scan enable tree for each clock; in the first run every new flop
+# joined the net of its own chain neighbour, and the router could not clear its violations around those rerouted nets
+proc scan_enable_buffer {flops label} {
+  global block db place
+  if {![llength $flops]} return
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $flops {
+    lassign $place($inst) x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $flops]}]
+  set y [expr {$sum_y / [llength $flops]}]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $flops} continue
+    lassign [point $inst] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] margin_eco_scan_enable_$label]
+  set net [odb::dbNet_create $block margin_eco_scan_enable_net_$label]
+  [pin $buffer A] connect [[pin $best SE] getNet]
+  [pin $buffer Y] connect $net
+  foreach inst $flops {
+    [pin $inst SE] connect $net
+  }
+  $buffer setLocation {*}[lmap value [point $best] {expr {int($value)}}]
+  $buffer setPlacementStatus PLACED
+  set place($buffer) [point $best]
+  puts "eco: the scan enable of [llength $flops] new $label flops comes from [[[pin $best SE] getNet] getName] beside [$best getName]"
+  return $buffer
+}
+lappend new_insts [scan_enable_buffer $core_flops core] [scan_enable_buffer $ring_flops ring]
 
 # chain list
 set chain_file [open $build_dir/scan_chains.txt w]

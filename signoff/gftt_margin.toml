@@ -114,3 +114,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 113
+
+[[goal]]
+figure = "cells_added"
+max = 1352
