@@ -253,3 +253,23 @@ outline fixed at RTL freeze is recorded in ``frozen_outline.rst``.
      - sign-off: 0; router: 0
      - 57,060 cells, 7,895.49 um2; 3,642 hold buffers; SIGNOFF PASS in both runs, ``runs/signoff.csv`` unchanged
      - r23_release_1_1.rst
+   * - R24
+     - 04aa477
+     - release 1.1 rebuilt on a new machine to GDS, then sign-off
+     - +52.25 (sign-off)
+     - 0
+     - +10.31 (sign-off, FF)
+     - none
+     - sign-off: 0; router: 0
+     - the final DEF equals R23's; SIGNOFF PASS, figures unchanged
+     - r24_rebuild_1_1.rst
+   * - R25
+     - 9a31cc5 to 03fed66
+     - release 1.2's ECO stage on R24's database, five runs to detailed routing
+     - not read
+     - not read
+     - +12 (stage, patch endpoints)
+     - none
+     - router: 305, 305, 271 (stopped by hand), 259, 305 left
+     - 800, 800, 788, 784 and 643 cells added; no run reached sign-off
+     - r25_margin_eco_route.rst

@@ -8,6 +8,10 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
+Release 1.2 adds register 11, MARGIN, which moves the candidate border inward to `max(3, M)` so that no heap place or feature budget goes to a feature too near the frame edge for the tracker's patch. It is built as an ECO on release 1.1's routed database: the RTL and test changes are patches in `eco/` that make applies to a copy, `eco/cones.py` takes the changed cones from the resynthesized copy, and `eco/margin.tcl` puts them into the final database of release 1.1 with every start cell in place (the specification's section on the margin patch). Its sign-off configuration is `signoff/gftt_margin.toml`, with the same locked limits, a `[frozen]` table and its own goals.
+
+Release 1.2 is not signed off yet. Landed and passing: the reviewed specification change (review tables M1 to M6 and E1 to E5 in the design review), the reference model, the test patch (two runs added, twelve in all, coverage 99.69% of lines and 99.63% of branches, mutants 30 of 30 and 19 of 20), the locked bench's ten runs on the patched RTL, the patch itself (9 changed sinks, 73 new flops, 525 cone cells, 113 start cells removed) and the chain rules on a trial (the floorplan and scan check and the scan shift passed, with chains of 1,112 and 1,111 flops, on the patch applied to release 1.1's clock-tree database, unplaced and unrouted, before R25). Open: the ECO's detailed routing. R25's five routes left 259 to 305 router violations around the patch, where new cells stood under the start database's M1 and M2 wires ([runs/r25_margin_eco_route.rst](runs/r25_margin_eco_route.rst)); R26 routes those nets again too and is running at this commit. The ECO's sign-off, its record in `runs/signoff.csv`, the release run from a clean clone and the integration notes for release 1.2 (they still describe release 1.1) are open. The test command `.ci/run` passed (14 steps, 0 failed, 12 min) in a clean clone of commit 03fed66 with an empty home folder.
+
 Release 1.1 is commit 46176a6 (RTL of commit 658d8f6, `WINDOW` 3, the same pins, outline and locked limits as release 1.0). In run R23 a clean clone of it, with `build/` a link to an empty folder, ran `make signoff SIGNOFF_FLAGS=--record`, then `make signoff SIGNOFF_FLAGS=--release`, then `make views`. Both sign-off runs ended in SIGNOFF PASS (`28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and, with the release bars, `29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`), with `signoff/pending` empty, and every own check passed ([runs/r23_release_1_1.rst](runs/r23_release_1_1.rst)). The record run left `runs/signoff.csv` unchanged, so the manifest names the commit without local changes. The commits after it change only documents. The test command `.ci/run` passed (11 steps, 0 failed, 11 min) in a clean clone of commit 6892bad with an empty home folder. Release 1.0 is commit d824b29 (run R17): the repository holds no tags, and a clean clone of that commit built with the same three commands rebuilds it.
 
 Release 1.1 against its own targets, which are not the specification's limits and stay out of the sign-off configuration:
@@ -20,7 +24,7 @@ Release 1.1 against its own targets, which are not the specification's limits an
 | hold buffers in the final database | 7,907 | at most 3,953 | 3,642 | yes |
 | standard-cell area | 8,211.59 um2 | below 8,211.59 um2 | 7,895.49 um2 | yes |
 | workload power at TT | 77.48 mW | not above 77.48 mW | 77.10 mW | yes |
-| setup slack at SS, `func` | +60.7 ps | at least +55 ps | +52.25 ps | no, after three attempts (see Open) |
+| setup slack at SS, `func` | +60.7 ps | at least +55 ps | +52.25 ps | no (see Open) |
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -41,7 +45,7 @@ Closed: specification, reference model and review tables, with the review of the
 
 Open and known weaknesses:
 
-- Setup at SS in `func` is +52.25 ps against release 1.1's own target of +55 ps (R17 had +60.7 ps). Three attempts missed it: R20's clock plan (+10.68 ps, set by the ring-to-core chain hop), R21's delay ahead of the ring tree (+51.63 ps) and R22's setup repair margin (+52.25 ps). What limits it is the enable of `u_accept`'s clock gate copies, launched from a band 2 register about 529 ps into the tree at SS and captured at the copies' clock pins, one level below the taps at about 373 ps, through 19 logic cells and a net along the strip to seven copies. The fix lies in the RTL (the enable one stage earlier) or in feeding the gate copies later in the tree, which this release keeps fixed.
+- Setup at SS in `func` is +52.25 ps against release 1.1's own target of +55 ps (R17 had +60.7 ps). Three runs missed it: R20's clock plan (+10.68 ps, set by the ring-to-core chain hop) and R21's delay ahead of the ring tree (+51.63 ps) were aimed at other paths that set the setup figure at the time, and only R22's setup repair margin (+52.25 ps) was aimed at the gate-enable path that sets it now, so one attempt has been aimed at that path. What limits it is the enable of `u_accept`'s clock gate copies, launched from a band 2 register about 529 ps into the tree at SS and captured at the copies' clock pins, one level below the taps at about 373 ps, through 19 logic cells and a net along the strip to seven copies. The fix lies in the RTL (the enable one stage earlier) or in feeding the gate copies later in the tree, which this release keeps fixed.
 - Hold at FF is +10.31 ps against the +10 ps target, set by `u_heap.heap_set` into the heap memory, whose timing view is typical only.
 - The memories have typical-only timing views (derated 10%) and estimated power, so the figures that rest on them are estimates. The Liberty views of the block carry the functional constraints only.
 - The mutants check passes with one survivor, the core reset taken away from `u_line_buffer.ram_read`; `make check-reset-proof` proves it changes no signal while resets last two cycles or more, and no test within the specification can fail on it.
@@ -53,11 +57,12 @@ The project needs the tools of its machine: OpenROAD-flow-scripts in `$FLOW_HOME
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model, library build and list check, bench with coverage and mutants, reset proof, synthesis, placement, floorplan and scan check, early sign-off |
+| `bash .ci/run` | the test command: model, library build and list check, bench with coverage and mutants for both releases and the locked bench on release 1.2's RTL, reset proof, synthesis, placement, floorplan and scan check, early sign-off |
 | `make lib synth place` | reduced cell list, synthesis, floorplan, power grid, placement and scan stitching |
 | `make cts groute route eco finish` | clock tree, routing, ECO, fill, GDS and timing views |
-| `make signoff` | every stage, the own checks and the reset proof, then the sign-off run (`SIGNOFF_FLAGS=--record` or `--release`, in separate runs) |
-| `make views` | the hand-off folder `build/handoff` with its manifest |
+| `make eco-src eco-synth eco-margin` | release 1.2: the patched copy in `build/eco/src`, its synthesis, and the ECO stage with fill, GDS and timing views in `build/eco/pnr` |
+| `make signoff` | release 1.1's stages, own checks, reset proof and sign-off (`gftt`), then the ECO, its own checks, the locked bench on the patched RTL and the ECO's sign-off (`gftt_margin`); `SIGNOFF_FLAGS=--record` or `--release`, in separate runs |
+| `make views` | the hand-off folder `build/handoff` of release 1.2's database with its manifest; `make views VIEWS_PNR=build/pnr VIEWS_SIGNOFF=gftt` gives release 1.1's |
 | `make check-scan check-xprop check-vt check-skew check-floorplan check-cells check-reset-proof` | the project's own checks |
 | `make picture` | a picture of a stage's database |
 | `make census` | hold buffers by kind, clock-tree cells, standard cells and insertion delays of one database at one corner |
