@@ -174,13 +174,11 @@ eco-synth: $(ECO_NETLIST)
 # the patch: cones of the changed and new sinks of the patched netlist
 ECO_PATCH = $(ECO_BUILD)/patch.json
 $(ECO_HASH)/patch.sha: $(ECO_NETLIST) $(SYNTH_NETLIST) $(PNR_BUILD)/6_final.odb FORCE
-	@sha256sum $(ECO_NETLIST) $(SYNTH_NETLIST) $(PNR_BUILD)/6_final.odb eco/cones.py eco/netlist.py eco/database_nets.tcl > $@.new
+	@sha256sum $(ECO_NETLIST) $(SYNTH_NETLIST) $(PNR_BUILD)/6_final.odb eco/cones.py eco/netlist.py > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO_PATCH): $(ECO_HASH)/patch.sha
-	ECO_START_DIR=$(abspath $(PNR_BUILD)) ECO_NETS=$(abspath $(ECO_BUILD))/database_nets.txt \
-	  $(OPENROAD) eco/database_nets.tcl > $(ECO_BUILD)/database_nets.log 2>&1
-	python3 eco/cones.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --lib-dir $(LIB_BUILD) \
-	  --database-nets $(ECO_BUILD)/database_nets.txt --out $@ | tee $(ECO_BUILD)/patch.log
+	python3 eco/cones.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --lib-dir $(LIB_BUILD) --out $@ \
+	  | tee $(ECO_BUILD)/patch.log
 
 # the ECO stage on release 1.1's final database, then fill, GDS and views as in release 1.1
 $(ECO_HASH)/margin.sha: $(PNR_BUILD)/6_final.odb $(ECO_PATCH) FORCE
@@ -213,8 +211,10 @@ check-floorplan: $(FLOORPLAN_ODB)
 
 # scan shift through every chain, on a stitched database
 SCAN_ODB ?= $(PNR_BUILD)/3_place.odb
+# CHECK_BUILD names the folder that a check writes into, the ECO's for its database
+CHECK_BUILD ?= $(PNR_BUILD)
 check-scan: $(SCAN_ODB)
-	SCAN_BUILD_DIR=$(abspath $(PNR_BUILD))/scan_shift tests/scan_shift/run.sh $(SCAN_ODB) $(call chain_list,$(SCAN_ODB))
+	SCAN_BUILD_DIR=$(abspath $(CHECK_BUILD))/scan_shift tests/scan_shift/run.sh $(SCAN_ODB) $(call chain_list,$(SCAN_ODB))
 
 # four-state start-up of the synthesized netlist
 check-xprop: $(SYNTH_NETLIST)
@@ -230,11 +230,11 @@ check-reset-proof:
 
 VT_ODB ?= $(PNR_BUILD)/3_place.odb
 check-vt: $(VT_ODB)
-	VT_DATABASE=$(VT_ODB) $(OPENROAD) flow/check_vt.tcl
+	PNR_BUILD_DIR=$(abspath $(CHECK_BUILD)) VT_DATABASE=$(VT_ODB) $(OPENROAD) flow/check_vt.tcl
 
 SKEW_ODB ?= $(PNR_BUILD)/4_cts.odb
 check-skew: $(SKEW_ODB)
-	SKEW_DATABASE=$(SKEW_ODB) $(OPENROAD) flow/check_skew.tcl
+	PNR_BUILD_DIR=$(abspath $(CHECK_BUILD)) SKEW_DATABASE=$(SKEW_ODB) $(OPENROAD) flow/check_skew.tcl
 
 # clock and hold-buffer census of one database at one corner, with CENSUS_PARASITICS a SPEF, placement or global_routing
 # the database is not a prerequisite, so that a census never rebuilds the stage it looks at
@@ -275,8 +275,8 @@ signoff: finish
 	signoff run signoff/gftt.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gftt || failed=1; \
 	$(MAKE) eco-margin || { echo "FAILED: eco-margin"; exit 1; }; \
 	for check in check-cells "check-floorplan FLOORPLAN_ODB=$(ECO_ODB)" \
-	             "check-skew SKEW_ODB=$(ECO_ODB) PNR_BUILD=$(ECO_PNR)" "check-vt VT_ODB=$(ECO_ODB) PNR_BUILD=$(ECO_PNR)" \
-	             "check-scan SCAN_ODB=$(ECO_ODB) PNR_BUILD=$(ECO_PNR)" check-xprop-margin; do \
+	             "check-skew SKEW_ODB=$(ECO_ODB) CHECK_BUILD=$(ECO_PNR)" "check-vt VT_ODB=$(ECO_ODB) CHECK_BUILD=$(ECO_PNR)" \
+	             "check-scan SCAN_ODB=$(ECO_ODB) CHECK_BUILD=$(ECO_PNR)" check-xprop-margin; do \
 	  $(MAKE) $$check || { echo "FAILED: $$check"; failed=1; }; \
 	done; \
 	signoff run signoff/gftt_margin.toml -D bench=locked --only design,bench --out $(SIGNOFF_OUT)/gftt_margin_locked \

@@ -11,8 +11,14 @@ is signed off at 850 MHz at SS (0.63 V, 100 C). The function is given in the
 specification, and the ports, registers and transfers in the interface
 description.
 
-The figures below were measured on the final database of run R16, whose
-layout equals that of R15.
+The figures below are those of release 1.1, measured on the final database of
+run R23. Run R24 rebuilt that database on the present machine with the same DEF
+(SHA-256 ``059e8e20a5e49baf...``) and signed it off with the same figures, and
+the sign-off figures quoted here are R24's. A figure or table that names an
+earlier run was not measured again on release 1.1. Release 1.2 (see Candidate
+margin (release 1.2)) is built as an ECO on release 1.1's database and is not
+signed off at the time of writing, so no figure in this document is release
+1.2's.
 
 Outline and placement
 ---------------------
@@ -37,7 +43,7 @@ the outline of the frozen netlist at 52% utilization.
      - 2.16 on every side
      -
 
-The die area is 44,085.9 um2, against a limit of 44,086 um2 in the
+The die area is 44,085.9 um2 in R24, against a limit of 44,086 um2 in the
 specification. The block is a strip four times as tall as wide and is placed
 between the frame-buffer reader to the west and the tracker to the east, with
 the configuration ring and the test pins to the south.
@@ -51,8 +57,9 @@ chip's tracks when the chip uses the platform's track definitions.
 The block needs no halo from the chip. Its margin holds no cell, and the
 abstract obstructs every layer from M1 to M9 over the full width from y = 0
 to y = 411.233 um, so the chip routes nothing across the block. The strip
-from y = 411.233 um to the north die edge is not obstructed, and R16's DEF
-has no shape in it. The chip must leave room for its wires to reach each pin
+from y = 411.233 um to the north die edge is not obstructed. R16's DEF has no
+shape in it, and no wire of R24's DEF has its centre line above
+y = 411.233 um. The chip must leave room for its wires to reach each pin
 span at the die edge, on M4 at the west and east edges and on M5 at the
 south edge.
 
@@ -64,12 +71,12 @@ rows are cut over each memory from 1.6 um below it to 1.6 um above it.
 Pins
 ~~~~
 
-Pins are 0.024 um wide and reach 0.084 um into the die from its edge. They
-are placed by group, at least three tracks apart. The spans below are the
-pin centres in R16. The floorplan reserves a 5 um gap at the west edge
-(y = 407.21 to 410.21 um), a 15 um gap at the east edge (y = 169.76 to
-182.76 um) and the span between the keep-outs of the two memory columns at
-the south edge (x = 23.20 to 79.84 um).
+Pins are 0.024 um wide and reach 0.084 um into the die from its edge. They are
+placed by group, at least three tracks apart. The spans below are the pin
+centres in R24's DEF, the same as in R16. The floorplan reserves a 5 um gap at
+the west edge (y = 407.21 to 410.21 um), a 15 um gap at the east edge
+(y = 169.76 to 182.76 um) and the span between the keep-outs of the two memory
+columns at the south edge (x = 23.20 to 79.84 um).
 
 .. list-table::
    :header-rows: 1
@@ -223,26 +230,28 @@ form the supply pins. They run from y = 2.151 to 411.219 um.
      - value
      - run
    * - workload power at TT, four-camera workload
-     - 77.48 mW
-     - R16
+     - 77.10 mW
+     - R23, R24
    * - static IR drop, ``VDD``
-     - 0.80% (5.59 mV)
-     - R16
+     - 0.80% (5.6 mV)
+     - R24
    * - static IR drop, ``VSS``
      - 0.80% (5.61 mV)
-     - R16
+     - R24
 
-The worst drop on both nets lies at ``u_accept.u_ends_ram``, at the north end
-of the east memory column. The chip's budget is 2% of the supply on each rail,
-and the block takes 0.80 of those 2 points, which is 40% of the budget. The
-remaining 1.2% (about 8.4 mV at 0.7 V) is left for the chip's grid down to the
-M9 straps.
+R23 recorded the same drop of 0.80% on each rail. The worst drop on both nets
+lies at ``u_accept.u_ends_ram``, at the north end of the east memory column.
+The chip's budget is 2% of the supply on each rail, and the block takes 0.80 of
+those 2 points, which is 40% of the budget. The remaining 1.2% (about 8.4 mV at
+0.7 V) is left for the chip's grid down to the M9 straps.
 
 Both figures rest on estimates of the memories' power. The sign-off takes
-2.42 mW for each memory from its Liberty view (31.5 mW for the 13) and adds
-the specification's estimate of 2 mW for each memory and 4 mW for the
-2048 x 39 memory (``u_accept.u_list_ram``), 28 mW in all, so 59.6 mW of the
-77.48 mW is memory power in R16.
+each memory's power from its Liberty view and adds the specification's
+estimate of 2 mW for each memory and 4 mW for the 2048 x 39 memory
+(``u_accept.u_list_ram``), 28 mW in all. In R23 and R24, 59.57 mW of the
+77.10 mW is memory power and 6.28 mW is clock power. The Liberty share was
+given for R16 only, 2.42 mW for each memory (31.5 mW for the 13), and is not
+reported separately for release 1.1.
 
 Clocks
 ------
@@ -347,8 +356,8 @@ What the chip delivers
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The block was timed with each clock pin driven by a ``BUFx4_ASAP7_75t_L``,
-as every other input. With the block's own load behind each pin, this gives
-the transitions below. The chip must deliver a transition no slower than
+as every other input. With the block's own load behind each pin in R23, this
+gives the transitions below. The chip must deliver a transition no slower than
 these at each clock pin, or time the block again with its own driver.
 
 .. list-table::
@@ -528,7 +537,9 @@ Views
 -----
 
 ``make views`` collects the hand-off views of the final database into
-``build/handoff`` (``HANDOFF``) and rebuilds nothing. The source constraints
+``build/handoff`` (``HANDOFF``) and rebuilds nothing. By default it takes
+release 1.2's database, and ``make views VIEWS_PNR=build/pnr
+VIEWS_SIGNOFF=gftt`` gives release 1.1's. The source constraints
 of both modes need a helper of the sign-off tool to set their port budgets,
 so the SDC of each mode is written out of a session of its own on the final
 database, and it stands alone. Each mode has one SDC for each corner, written
@@ -539,10 +550,10 @@ the mean clock arrival in the writing session (``-reference_pin``). The
 sign-off picks this register in one session for each corner, and picks
 another register at each corner. A budget counted from another register than
 the sign-off's changes the port figures, because the two registers reach the
-capture register through different parts of the tree (by up to 2.8 ps at FF
-with the register picked at SS). Each SDC names the sign-off's register of
-its corner, which for R17 were these; the SDCs of release 1.1 (R23) name
-that run's registers, which this table does not repeat.
+capture register through different parts of the tree (in R17 by up to
+2.8 ps at FF with the register picked at SS). Each SDC names the sign-off's
+register of its corner. R24's sign-off picked the registers below, the same
+in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -552,14 +563,14 @@ that run's registers, which this table does not repeat.
      - ``clk_core``
      - ``clk_ring``
    * - SS
-     - ``u_tensor.columns_b[33]``
-     - ``u_config_cdc.u_ring.transfer_set[7]``
+     - ``u_accept.u_disc.half_width[27][0]``
+     - ``u_config_regs.distance[4]``
    * - TT
-     - ``u_line_buffer.g_row[0].ahead[56]``
-     - ``u_config_cdc.u_ring.transfer_set[42]``
+     - ``u_heap.current_cell[0]``
+     - ``u_config_cdc.u_ring.transfer_set[51]``
    * - FF
-     - ``u_score.u_radicand_tree.u_level.g_level.g_more.u_next.g_level.g_more.u_next.g_level.passed[109]``
-     - ``u_config_regs.committed_set[46]``
+     - ``u_line_buffer.g_row[3].ahead[122]``
+     - ``u_config_cdc.u_ring.transfer_set[51]``
 
 The shift SDCs hold the scan enable pins of the scan flops and the scan-out
 gates at 1 in place of the ``scan_en`` port, so that the clock gates keep
@@ -579,11 +590,11 @@ have, and on any of the following:
 * a register that sees no rising clock edge, or a clock that reaches another
   number of flops than in the sign-off.
 
-The table gives the read-back of R17, whose layout equals R16's. In R23
-(release 1.1) every SDC read back clocked 8,592 ``clk_core`` and 228
-``clk_ring`` flops with no unclocked register, and the 1,342 port checks
-differed from the sign-off's by at most 0.001 ps. The full
-table, port by port, is written to ``compare.txt`` in ``VIEWS_BUILD``.
+The table gives the read-back of R23. Its 1,342 port checks differed from
+the sign-off's by at most 0.001 ps. R23 recorded the total only, and the
+count of each mode and corner is that of R24's sign-off reports, which add
+up to the same 1,342. The full table, port by port, is written to
+``compare.txt`` in ``VIEWS_BUILD``.
 
 .. list-table::
    :header-rows: 1
@@ -600,21 +611,21 @@ table, port by port, is written to ``compare.txt`` in ``VIEWS_BUILD``.
      - 8,592
      - 228
      - 0
-     - 204, 203, 203
+     - 214, 214, 219
      - 0.001
    * - shift
      - SS, TT, FF
      - 8,592
      - 228
      - 0
-     - 220, 219, 219
+     - 230, 230, 235
      - 0.001
 
 R17's shift SDC, read back in the same way, reaches 3,666 ``clk_core`` flops,
 leaves 4,926 registers without a rising clock edge and gives ``pix_eol``
 a hold slack of +20.55 ps at SS against the sign-off's +31.72 ps.
 
-Some ports have no figure in the sign-off's reports, so none to compare.
+Some ports have no figure in R24's sign-off reports, so none to compare.
 
 .. list-table::
    :header-rows: 1
@@ -628,13 +639,12 @@ Some ports have no figure in the sign-off's reports, so none to compare.
      - no input delay, so no path starts there
    * - ``scan_out`` (functional mode)
      - held at 0 through the scan-out gates
-   * - ``ring_in_data[0]``, ``[3]``, ``[5]``, ``[6]``, ``[7]``, and
-       ``ring_in_first`` at SS
-     - every slot register that they reach has a worse setup path from
+   * - ``ring_in_data[3]`` at SS and TT
+     - every slot register that it reaches has a worse setup path from
        ``ring_in_valid`` and a worse hold path from its own output
-   * - ``trk_data[0]``, ``[10]`` to ``[12]``, ``[14]``, ``[15]``, ``[26]``,
-       ``[27]``, ``[29]`` to ``[31]``, and ``[13]`` and ``[28]`` at TT and FF
-     - every ``u_accept.trk_word_x`` register that they reach has a worse
+   * - ``trk_data[12]``, ``[26]``, ``[29]``, and ``[0]``, ``[10]``,
+       ``[14]`` and ``[30]`` at SS and TT
+     - every ``u_accept.trk_word_*`` register that they reach has a worse
        path from ``trk_valid``
 
 .. list-table::
@@ -676,11 +686,13 @@ netlist and the SPEF.
 Port timing
 ~~~~~~~~~~~
 
-The table gives the worst constraint of each port group in R16 against the
-rising edge at the clock pin. Clock-to-output is given for the fastest and
-the slowest pin at 4 fF. It is printed by
+The table gives the worst constraint of each port group against the rising
+edge at the clock pin. Clock-to-output is given for the fastest and the
+slowest pin at 4 fF. It is printed by
 ``python3 flow/port_timing.py gftt_SS.lib gftt_FF.lib --sdc gftt_func_SS.sdc``
-in the hand-off folder. All times are in ps.
+in the hand-off folder. All times are in ps. The table is R16's and was not
+measured again on the Liberty views of release 1.1, so the chip must take
+release 1.1's figures from those views with the same command.
 
 .. list-table::
    :header-rows: 1
@@ -763,8 +775,8 @@ Port timing
 -----------
 
 Port delays are the time taken outside the block in functional mode, counted
-from the mean arrival of the port's clock at the block's registers (491.2 ps
-for ``clk_core`` and 175.9 ps for ``clk_ring`` at SS in R16). The minimum
+from the mean arrival of the port's clock at the block's registers (500.8 ps
+for ``clk_core`` and 482.9 ps for ``clk_ring`` at SS in R24). The minimum
 delay of every port is 0. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and
 every output drives 4 fF.
 
@@ -803,9 +815,56 @@ every output drives 4 fF.
      - 10 ns
 
 Every input pin meets a flop with at most a small gate before it, and every
-output pin is driven by a flop. The port registers lie within 48.3 ps of the
-mean arrival at SS in R16, against a limit of 50 ps. The earliest are the
-pixel input registers (``u_pixel_input.in_data``).
+output pin is driven by a flop. The ``clk_core`` port registers lie within 12.2
+ps of the mean arrival at SS in R23 and R24 (10.6 ps at FF), against the
+specification's limit of 50 ps. The farthest at SS is ``u_heap.head_y[9][4]``,
+at 488.7 ps. The ``clk_ring`` port registers lie within 10.6 ps at SS in R24.
+In shift mode, where the scan ports add registers, the ``clk_core`` port
+registers lie within 15.1 ps at SS in R24.
+
+Candidate margin (release 1.2)
+------------------------------
+
+From release 1.2 the register MARGIN sets a margin ``M`` in pixels, which
+keeps candidates away from the frame edges. With the border
+``E = max(3, M)``, a candidate lies at ``E <= x <= W - 1 - E`` and
+``E <= y <= H - 1 - E`` (the specification, Candidates). Releases 1.0 and 1.1
+behave as ``M = 0``, so ``E`` is 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 38 14 26
+
+   * - reg
+     - name
+     - bits
+     - reset value
+     - read
+   * - 11
+     - MARGIN
+     - 7:0, margin ``M`` in pixels
+     - 0x00
+     - the byte as written
+
+MARGIN joins the committed set with the other fields, under the same rules
+for commits, transfers and resets. A write changes only the byte register,
+and a commit carries it to the core. The new margin applies from the first
+frame that starts after the core has loaded the committed set, and a frame
+that is streaming in keeps its own margin. A frame never mixes the margin of
+one copy with the other fields of another (the interface description,
+Registers and Colliding requests).
+
+The tracker cuts a patch around each feature that it follows, so the chip's
+firmware should set ``M`` to at least half the tracker's patch size. No place
+in the heap or the feature budget then goes to a feature that the tracker
+cannot follow.
+
+Release 1.1 ignores writes to register 11, and release 1.2 applies them at
+the next commit. Software written for release 1.1 must therefore leave
+register 11 at 0x00 or write at most 3, because every ``M`` up to 3 gives
+exactly the candidates of ``M = 0``. The size check does not read MARGIN, so
+a margin with ``2E >= W`` or ``2E >= H`` is not refused. It leaves no
+candidate position, and every frame then sends only the empty-frame word.
 
 Left to the chip
 ----------------
@@ -815,8 +874,8 @@ The following were not checked at block level and are the chip's to check.
 * The memories. Their timing views are typical only, which the constraints
   derate by 10% in place of the 5% used for the standard cells, and their
   power is the estimate given under Power. The kit has no layout for them,
-  and R16's GDS references the five memory cells by name without defining
-  them. Timing with the real memory views, the IR drop with their real
+  and R24's DRC and LVS took the five memory cells as black boxes by their
+  LEF pins. Timing with the real memory views, the IR drop with their real
   power, and DRC and LVS with their layouts are the chip's.
 * The skew between ``clk_core`` and ``clk_ring`` at the block's pins during
   shift, which must stay within 150 ps (see Clocks). The one hop from a
@@ -833,12 +892,18 @@ The following were not checked at block level and are the chip's to check.
   and of the test logic only the shift through every chain was simulated on
   the final database.
 * The router's checker, run afresh over the final database of R15, reported
-  markers on lines that moved with its gcell step, while the sign-off's
-  routing check and its DRC of the GDS pass.
-* The small margins. Hold at FF is +3.4 ps, the ``clk_core`` skew 75.8 ps
-  against 80 ps and the port registers 48.3 ps against 50 ps (R15 and R16).
-  The FF hold path runs between two clock-gate branches of the score unit
-  (``u_score.u_isqrt`` stage 3 to stage 4).
+  markers on lines that moved with its gcell step. It was not run on
+  release 1.1's database, whose detailed route ended with no marker in R23
+  and whose routing check and DRC of the GDS pass in R24.
+* The small margins. Hold at FF is +10.31 ps in R23 and R24, on the path
+  from ``u_heap.heap_set[1][190]`` into the heap memory
+  (``u_heap.u_heap_ram``), whose timing view is typical only. Hold at SS is
+  +13.4 ps, on the port path from ``pix_eol`` into
+  ``u_pixel_input.in_eol`` with the minimum port delay of 0. Setup at SS is
+  +52.25 ps, set by the enable of the band 7 clock gate copy of
+  ``u_accept``, below release 1.1's own target of +55 ps. The
+  ``clk_core`` skew (51.7 ps against 80 ps) and the port registers (12.2 ps
+  against 50 ps) are well inside their limits.
 * The core reset length. The read strobe of the line buffer
   (``u_line_buffer.ram_read``) has a reset whose removal no test within the
   specification detects. A proof shows the block unchanged without it for
@@ -848,4 +913,6 @@ The following were not checked at block level and are the chip's to check.
 Sign-off status
 ---------------
 
-The sign-off status of the block is recorded in the README.
+Release 1.1 passed sign-off in R23, in a record run and in a run with the
+release bars, and again in R24 on the rebuilt database. The sign-off status
+of the block is recorded in the README.

@@ -1458,18 +1458,20 @@ in ``y``. The changed sinks are the D pins of ``u_suppress.sup_candidate``,
 which now also needs ``decision_in_margin``, and of the eight
 ``u_ring_node.ring_out_data`` flops, whose read path gains register 11.
 
-A net of a cone that gives the same random words (1,024 a net, neither
-nearly all zeros nor nearly all ones) as a net of the frozen netlist that the
-database still holds is taken from the database, and the cone stops there.
 The patched netlist holds 73 new flops, and the cones of the 9 changed sinks
-and the new flops hold 525 logic cells below 66 such nets, so the patch adds
-598 cells. Two buffers feed the new flops' scan enables, and each endpoint of
-the patch and each rewired scan hop (73 flops put into chains and the
-hand-over below) may need a hold buffer, so the patch's count is
-598 + 2 + 76 = 676 cells. The ECO configuration allows twice that, 1,352
-cells added. The cones of the changed sinks in release 1.1 that nothing reads
-once the sinks move to the new cones are the start cells that the patch
-removes: 113 on release 1.1's final database. No start cell moves.
+and the new flops hold 669 logic cells, so the patch adds 742 cells. Each of
+the 160 start flops whose output the cones read reaches them through a buffer
+beside the flop, so that the flop's own net gains one light load. Two buffers
+feed the new flops' scan enables, and each endpoint of the patch and each
+rewired scan hop (73 flops put into chains and the hand-over below) may need a
+hold buffer, so the patch's count is 742 + 160 + 2 + 76 = 980 cells. The ECO
+configuration allows twice that, 1,960 cells added, with repair buffers. The
+cones of the changed sinks in release 1.1 that nothing reads once the sinks
+move to the new cones are the start cells that the patch removes: 143 on
+release 1.1's final database. No start cell moves. Taking from the database
+the nets that gave the same random words as a cone's net shrank the patch to
+525 cells in R25's last run and in R26, but two such nets differed on rare words, and R26's
+equivalence check found 17 registers wrong, so the cones are copied whole.
 
 The stage ``eco/margin.tcl`` takes release 1.1's final database, adds the
 patch with every start cell in place, removes the logic left without loads and
@@ -1487,9 +1489,11 @@ gated neighbour idles. The ``clk_ring`` flops hang on ring leaves. Repair then
 sizes and buffers only the patch's cells and the nets whose pins changed, and
 only the changed nets are routed again. The new flops of each clock take their
 scan enable from one new buffer on the scan enable net nearest to them, so
-that one net of the scan enable tree for each clock is routed again. Where the
-router leaves violations, the wires of the nets that they name are taken up
-and the route runs again, at most twice.
+that one net of the scan enable tree for each clock is routed again. The nets
+whose M1 and M2 wires run over a new cell, which the release's router laid
+over fillers, are routed again too. Once the cells stand, slew is repaired
+once more on placement estimates, since the new nets have no extracted
+parasitics in the stage.
 
 The 24 new ``clk_ring`` flops start chain 4 ahead of the 228 ring flops, so
 one hop still crosses between the clocks. The 8,893 flops then give five chains

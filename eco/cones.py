@@ -64,8 +64,6 @@ def database_name(name):
 
 
 def tcl_reference(reference):
-    if "frozen" in reference:
-        return "{frozen {%s}}" % reference["frozen"]
     if "net" in reference:
         return "{net {%s}}" % reference["net"]
     if "instance" in reference:
@@ -100,7 +98,6 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--database-nets", required=True, help="signal nets of the start database, one a line")
     arguments = parser.parse_args()
 
     directions = pin_directions(kit_lefs(arguments.lib_dir, os.environ.get("FLOW_HOME", "/opt/orfs/flow")))
@@ -143,44 +140,8 @@ def main():
         sys.exit("cones: sinks of the frozen netlist are gone from the patched one: %s" % ", ".join(removed[:10]))
 
     # cones of the changed and new sinks in the patched netlist
-    # a net of the cone that gives the same random words as a net of the frozen netlist is taken from the database,
-    # so that the patch holds only the logic that is new; words of nearly all zeros or ones are not matched
-    # the database keeps the synthesized name on the driver's side of every net that repair buffered
-    database_nets = set(open(arguments.database_nets).read().split())
-    words = 64 * ROUNDS
-    frozen_nets = {}
-    for net, (name, _, _) in sorted(old.driver.items()):
-        if old.kind(name) != "logic" or old.cells[name]["type"] == "ASSIGN":
-            continue
-        found = [candidate for candidate in (database_name(net), net) if candidate in database_nets]
-        if not found:
-            continue
-        signature = tuple(simulator.value(net) for simulator in old_simulators)
-        ones = sum(bin(value).count("1") for value in signature)
-        if words // 50 <= ones <= words - words // 50:
-            frozen_nets.setdefault(signature, found[0])
     patched = [key for key in changed + added]
-    sink_nets = {new_sinks[key] for key in patched}
-    reused = {}
-    cells = set()
-    stack = sorted(sink_nets)
-    seen = set()
-    while stack:
-        net = stack.pop()
-        if net in seen or new_cones.leaf(net) is not None:
-            continue
-        seen.add(net)
-        if net not in sink_nets:
-            signature = tuple(simulator.value(net) for simulator in new_simulators)
-            if signature in frozen_nets:
-                reused[net] = frozen_nets[signature]
-                continue
-        name = new.driver[net][0]
-        cells.add(name)
-        cell = new.cells[name]
-        for pin, bits in cell["pins"].items():
-            if pin not in cell["out"]:
-                stack.extend(bits)
+    cells = new_cones.cone([new_sinks[key] for key in patched])
     flops = sorted({key[0] for key in added if key[0] != "port" and new.kind(key[0]) == "flop"})
     macros_or_gates = sorted({key[0] for key in added if key[0] != "port" and new.kind(key[0]) != "flop"})
     if macros_or_gates:
@@ -189,8 +150,6 @@ def main():
 
     # nets: a leaf of the frozen database, or a net of its own
     def reference(bit):
-        if bit in reused:
-            return {"frozen": reused[bit]}
         leaf = new_cones.leaf(bit)
         if leaf is None:
             return {"net": bit}
@@ -237,8 +196,7 @@ def main():
     patch["added"] = flops
     json.dump(patch, open(arguments.out, "w"), indent=1)
     write_tcl(patch, os.path.splitext(arguments.out)[0] + ".tcl")
-    print("cones: %d sinks changed, %d flops added, %d cells in their cones, %d nets of the cones taken from the frozen "
-          "netlist" % (len(changed), len(flops), len(cells), len(reused)))
+    print("cones: %d sinks changed, %d flops added, %d cells in their cones" % (len(changed), len(flops), len(cells)))
     for key in changed:
         print("cones: changed %s/%s[%d]" % key)
 

@@ -20,8 +20,26 @@ remove_fillers
 global_route -start_incremental
 
 # nets of the patch
-# a net of the patched netlist gets a new net; a leaf is the frozen flop's own output net, and a net that the frozen
-# netlist computes alike is taken from the database
+# a net of the patched netlist gets a new net, a leaf is the frozen flop's own output net
+# a start flop's output reaches the patch through a buffer beside the flop, so that its own net gains one light load;
+# in R26 the new cones on frame_width[0] slowed u_accept's gate enable path from +52.25 to +44.0 ps at SS
+set taps {}
+proc tap_of {net inst} {
+  global block db taps tap_net
+  if {[info exists tap_net($net)]} {
+    return $tap_net($net)
+  }
+  set index [llength $taps]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] margin_eco_tap_$index]
+  set output [odb::dbNet_create $block margin_eco_tap_net_$index]
+  [pin $buffer A] connect $net
+  [pin $buffer Y] connect $output
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend taps $buffer
+  set tap_net($net) $output
+  return $output
+}
 proc reference_net {reference} {
   global block
   lassign $reference kind name pin_name
@@ -38,14 +56,7 @@ proc reference_net {reference} {
       if {$inst eq "NULL"} {
         error "eco: the patch reads $name, which the database does not hold"
       }
-      return [[pin $inst $pin_name] getNet]
-    }
-    frozen {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "eco: the patch reuses net $name, which the database does not hold"
-      }
-      return $net
+      return [tap_of [[pin $inst $pin_name] getNet] $inst]
     }
     port {
       # an input port reaches the logic through its port buffer
@@ -86,7 +97,8 @@ foreach entry $patch_flops {
   lappend new_insts $inst
   lappend new_flops $inst
 }
-puts "eco: [llength $patch_cells] cone cells and [llength $new_flops] flops added"
+lappend new_insts {*}$taps
+puts "eco: [llength $patch_cells] cone cells, [llength $new_flops] flops and [llength $taps] output taps added"
 
 # changed sinks
 set old_nets {}
@@ -148,8 +160,17 @@ set die [$block getDieArea]
 foreach inst $new_insts {
   set place($inst) [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
 }
+foreach inst $taps {
+  set place($inst) [$inst getLocation]
+}
+set placed_by_mean {}
+foreach inst $new_insts {
+  if {$inst ni $taps} {
+    lappend placed_by_mean $inst
+  }
+}
 for {set round 0} {$round < 40} {incr round} {
-  foreach inst $new_insts {
+  foreach inst $placed_by_mean {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
@@ -215,7 +236,7 @@ foreach key [array names bin_room] {
   set bin_room($key) [expr {max(0.0, $bin_room($key) / 10.0)}]
 }
 set moved_to_room 0
-foreach inst $new_insts {
+foreach inst $placed_by_mean {
   lassign $place($inst) x y
   lassign [bin_of $x $y] column row
   set box [$inst getBBox]
@@ -349,33 +370,6 @@ foreach object [concat $start_cells $held_nets] {
   $object setDoNotTouch 0
 }
 
-# hold of the patch's endpoints
-# repair_timing -hold stops with RSZ-3009 where a path runs through a held net, so each endpoint of the patch below
-# 12 ps of hold gets buffers ahead of its pin, one at a time
-set hold_pins {}
-foreach inst $new_flops {
-  lappend hold_pins [$inst getName]/D [$inst getName]/SI
-}
-foreach entry $patch_sinks {
-  lassign [lindex $entry 0] kind name pin_name
-  lappend hold_pins $name/$pin_name
-}
-lappend hold_pins {*}$rewired_pins
-set hold_buffers 0
-foreach name $hold_pins {
-  for {set round 0} {$round < 8} {incr round} {
-    set slack [get_property [get_pins $name] slack_min]
-    if {$slack >= 12.0} break
-    set location [pin_point [pin [$block findInst [file dirname $name]] [file tail $name]]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
-      -location [lmap value $location {ord::dbu_to_microns $value}] -buffer_name margin_eco_hold_$hold_buffers -net_name margin_eco_hold_net_$hold_buffers
-    incr hold_buffers
-  }
-  puts [format "eco: hold at %s %.1f ps after %d buffers" $name [get_property [get_pins $name] slack_min] $round]
-}
-report_worst_slack -max
-report_worst_slack -min
-
 # legalization with every start cell locked
 set start_status {}
 foreach inst $start_cells {
@@ -398,6 +392,68 @@ detailed_placement
 set_placement_padding -instances [lmap inst $added {get_cells [$inst getName]}] -left 0 -right 0
 foreach inst $start_status {
   $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# the new nets have no extracted parasitics, so slew is repaired again on placement estimates once the cells stand;
+# in R26 fourteen pins behind the patch's widest nets read 323 ps of slew at SS against 320; only the held nets
+# are flagged here, since a flagged load on a new net stops the buffering of that net (RSZ-3006)
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# hold of the patch's endpoints
+# repair_timing -hold stops with RSZ-3009 where a path runs through a held net, so each endpoint of the patch below
+# 15 ps of hold on placement estimates gets buffers ahead of its pin, one at a time; in R26 the same repair to
+# 12 ps without wire parasitics left +4.3 ps at FF
+set hold_pins {}
+foreach inst $new_flops {
+  lappend hold_pins [$inst getName]/D [$inst getName]/SI
+}
+foreach entry $patch_sinks {
+  lassign [lindex $entry 0] kind name pin_name
+  lappend hold_pins $name/$pin_name
+}
+lappend hold_pins {*}$rewired_pins
+# the held flags are cleared on every cell first, since a flag left on a load pin stops insert_buffer (RSZ-3006)
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set hold_buffers 0
+foreach name $hold_pins {
+  for {set round 0} {$round < 8} {incr round} {
+    set slack [get_property [get_pins $name] slack_min]
+    if {$slack >= 15.0} break
+    set location [pin_point [pin [$block findInst [file dirname $name]] [file tail $name]]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+      -location [lmap value $location {ord::dbu_to_microns $value}] -buffer_name margin_eco_hold_$hold_buffers -net_name margin_eco_hold_net_$hold_buffers
+    incr hold_buffers
+  }
+  puts [format "eco: hold at %s %.1f ps after %d buffers" $name [get_property [get_pins $name] slack_min] $round]
+}
+report_worst_slack -max
+report_worst_slack -min
+
+foreach inst $start_status {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $start_status {
+  $inst setPlacementStatus PLACED
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {$inst ni $start_cells} {
+    lappend added $inst
+  }
 }
 check_placement -verbose
 
@@ -461,29 +517,7 @@ proc route_round {} {
   }
 }
 
-# violations that the router leaves
-# in the first runs the router stopped at about 300 violations around the patch; the wires of every signal net that a
-# violation names are taken up and the route runs again, at most twice more
-for {set round 1} {1} {incr round} {
-  route_round
-  set stream [open $build_dir/6_eco_drc.rpt]
-  set report [read $stream]
-  close $stream
-  set violations [regexp -all {violation type:} $report]
-  puts "eco: route round $round leaves $violations violations"
-  if {!$violations || $round >= 3} break
-  set named {}
-  foreach {line name} [regexp -all -inline {net:(\S+)} $report] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      dict set named $name $net
-    }
-  }
-  dict for {name net} $named {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: the wires of [dict size $named] nets named by violations are taken up"
-}
+route_round
 if {![design_is_routed]} {
   error "eco: nets are left unrouted"
 }

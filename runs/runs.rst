@@ -273,3 +273,13 @@ outline fixed at RTL freeze is recorded in ``frozen_outline.rst``.
      - router: 305, 305, 271 (stopped by hand), 259, 305 left
      - 800, 800, 788, 784 and 643 cells added; no run reached sign-off
      - r25_margin_eco_route.rst
+   * - R26
+     - 03fed66
+     - release 1.2's ECO stage with the nets over new cells routed again, to GDS and sign-off
+     - +44.0 (sign-off)
+     - 0
+     - +4.26 (sign-off, FF)
+     - none
+     - sign-off: 0; router: 114
+     - 643 cells added, 113 removed, 0 moved; SIGNOFF FAIL (equiv, rtl, gatesim, frozen, electrical, record)
+     - r26_margin_eco_signoff.rst
