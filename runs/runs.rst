@@ -283,3 +283,13 @@ outline fixed at RTL freeze is recorded in ``frozen_outline.rst``.
      - sign-off: 0; router: 114
      - 643 cells added, 113 removed, 0 moved; SIGNOFF FAIL (equiv, rtl, gatesim, frozen, electrical, record)
      - r26_margin_eco_signoff.rst
+   * - R27
+     - fa16167
+     - release 1.2's ECO stage, killed in detailed routing by the memory limit
+     - not read
+     - not read
+     - +15 (stage estimate, patch endpoints)
+     - none
+     - router: 2,567 after the first pass
+     - 904 cells added before repair, 143 removed
+     - r27_margin_eco_oom.rst
