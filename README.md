@@ -16,7 +16,7 @@ Release 1.2 is not signed off, and release 1.1 stays the signed-off release. Lan
 - Detailed routing of the ECO: every run so far left about 100 to 300 router violations that it did not clear, with ``DRT-1231`` on two untouched scan inputs beside the patch ([runs/r25_margin_eco_route.rst](runs/r25_margin_eco_route.rst)).
 - `runs/signoff.csv` has no `gftt_margin` figures, and no release run of 1.2 from a clean clone was made. The own checks on a routed ECO database (skew, Vt share, scan shift, four-state start-up) have not run; the floorplan and scan check passed on R26's database.
 
-The integration notes carry release 1.1's figures (R23 and R24) and the MARGIN register for firmware. The test command `.ci/run` passed (14 steps, 0 failed, 12 min) in a clean clone of commit 03fed66 with an empty home folder. The machine was replaced before this work: R24 rebuilt release 1.1 here with the same final DEF and SIGNOFF PASS ([runs/r24_rebuild_1_1.rst](runs/r24_rebuild_1_1.rst)).
+The integration notes carry release 1.1's figures (R23 and R24) and the MARGIN register for firmware. The test command `.ci/run` passed (14 steps, 0 failed, 12 min) in a clean clone of commit 7bf28f5 with an empty home folder. The machine was replaced before this work: R24 rebuilt release 1.1 here with the same final DEF and SIGNOFF PASS ([runs/r24_rebuild_1_1.rst](runs/r24_rebuild_1_1.rst)).
 
 Release 1.1 is commit 46176a6 (RTL of commit 658d8f6, `WINDOW` 3, the same pins, outline and locked limits as release 1.0). In run R23 a clean clone of it, with `build/` a link to an empty folder, ran `make signoff SIGNOFF_FLAGS=--record`, then `make signoff SIGNOFF_FLAGS=--release`, then `make views`. Both sign-off runs ended in SIGNOFF PASS (`28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` and, with the release bars, `29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`), with `signoff/pending` empty, and every own check passed ([runs/r23_release_1_1.rst](runs/r23_release_1_1.rst)). The record run left `runs/signoff.csv` unchanged, so the manifest names the commit without local changes. The commits after it change only documents. The test command `.ci/run` passed (11 steps, 0 failed, 11 min) in a clean clone of commit 6892bad with an empty home folder. Release 1.0 is commit d824b29 (run R17): the repository holds no tags, and a clean clone of that commit built with the same three commands rebuilds it.
 
