@@ -293,3 +293,13 @@ outline fixed at RTL freeze is recorded in ``frozen_outline.rst``.
      - router: 2,567 after the first pass
      - 904 cells added before repair, 143 removed
      - r27_margin_eco_oom.rst
+   * - R28
+     - fa16167
+     - release 1.2's ECO stage to GDS, sign-off started
+     - +48.4 (sign-off)
+     - 0
+     - +7.6 (sign-off, FF, ``shift``)
+     - none
+     - router: 123
+     - 143 removed, 0 moved; checks read so far passed
+     - r28_margin_eco.rst
