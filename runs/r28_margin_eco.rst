@@ -12,10 +12,15 @@ buffers, 143 start cells removed. The nets whose M1 and M2 wires ran over the
 of its own (81 metal spacing, 13 shorts, 16 rechecks, 10 cut spacing), as in
 R25 and R26. The finish stage's session read setup +48.40 ps at SS.
 
-The sign-off's checks that had ended when this record was written all passed,
-among them equivalence (6 of 6), frozen (7 of 7, with the except list),
-electrical (13 of 13), slack (36 of 36), placement, LVS, clocks and the
-constraints. Its worst paths, read from its timing reports:
+The sign-off ended at 05:12::
+
+    SIGNOFF FAIL gftt_margin (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Every check but ``record`` passed: equivalence, RTL comparison and gate-level
+runs (24 of 24), frozen (7 of 7), the goals (cells moved 0, removed 143,
+added within 1,960), electrical, slack, DRC, routing and LVS. ``record``
+fails because ``runs/signoff.csv`` holds no ``gftt_margin`` figures; a run
+with ``--record`` writes them. Its worst paths, read from its timing reports:
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +57,6 @@ uncertainty. The stage's hold repair works on placement estimates of the
 patch's own endpoints only, and start paths whose nets were routed again are
 not repaired.
 
-Not read when this record was written: the rest of the sign-off (gate-level
-runs, power, IR drop, mutants, memories, RTL comparison, DRC, routing, goals
-and record; the record check fails, since ``runs/signoff.csv`` holds no
-``gftt_margin`` figures), and the own checks on this database.
+Not run: a sign-off with ``--record``, the own checks on this database
+(skew, Vt share, scan shift, four-state start-up) and a release run from a
+clean clone.

@@ -295,11 +295,11 @@ outline fixed at RTL freeze is recorded in ``frozen_outline.rst``.
      - r27_margin_eco_oom.rst
    * - R28
      - fa16167
-     - release 1.2's ECO stage to GDS, sign-off started
+     - release 1.2's ECO stage to GDS and sign-off
      - +48.4 (sign-off)
      - 0
      - +7.6 (sign-off, FF, ``shift``)
      - none
      - router: 123
-     - 143 removed, 0 moved; checks read so far passed
+     - 143 removed, 0 moved; SIGNOFF FAIL on ``record`` alone (29 passed)
      - r28_margin_eco.rst

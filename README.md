@@ -12,7 +12,7 @@ Release 1.2 adds register 11, MARGIN, which moves the candidate border inward to
 
 Release 1.2 is not signed off, and release 1.1 stays the signed-off release. Landed and passing: the reviewed specification change (review tables M1 to M6 and E1 to E5 in the design review), the reference model, the test patch (two runs added, twelve in all, coverage 99.69% of lines and 99.63% of branches, mutants 30 of 30 and 19 of 20), the locked bench's ten runs on the patched RTL, and the patch (9 changed sinks, 73 new flops, 669 cone cells, 160 taps on start flops, 143 start cells removed, no start cell moved). Open, with their figures:
 
-- The ECO's sign-off. Its only run to sign-off, R26 ([runs/r26_margin_eco_signoff.rst](runs/r26_margin_eco_signoff.rst)), ended in SIGNOFF FAIL: equivalence, RTL comparison and gate-level runs failed on 17 registers because two nets that the patch took from the database differed on rare words; frozen failed for want of an except list; 14 pins were 3 ps over the slew limit; setup at SS read +44.0 ps (5 ps below release 1.1's +52.25 allowed) and hold at FF +4.26 ps (target +10). Its DRC and routing checks passed, with 114 violations left in the router's own report. The fixes (cones copied whole, taps on the start flops, slew and hold repaired after legalization, the except list) are in commit fa16167. Its first run, R27, was killed by the machine's memory limit when a detailed route started by the project's own check chain ran beside it ([runs/r27_margin_eco_oom.rst](runs/r27_margin_eco_oom.rst)); the Makefile no longer lets a check rebuild stages. R28 reran it ([runs/r28_margin_eco.rst](runs/r28_margin_eco.rst)): every sign-off check that had ended when this commit was made passed, equivalence, frozen, electrical and slack among them, with setup +48.4 ps at SS (within 5 ps of release 1.1) and hold at FF +9.3 ps in `func` and +7.6 ps in `shift` (release 1.1's target +10 ps, missed). The rest of that sign-off run (gate-level runs, power, IR drop, DRC, routing, goals, record) had not ended, and its `record` check fails for want of `gftt_margin` figures.
+- The ECO's sign-off. Its only run to sign-off, R26 ([runs/r26_margin_eco_signoff.rst](runs/r26_margin_eco_signoff.rst)), ended in SIGNOFF FAIL: equivalence, RTL comparison and gate-level runs failed on 17 registers because two nets that the patch took from the database differed on rare words; frozen failed for want of an except list; 14 pins were 3 ps over the slew limit; setup at SS read +44.0 ps (5 ps below release 1.1's +52.25 allowed) and hold at FF +4.26 ps (target +10). Its DRC and routing checks passed, with 114 violations left in the router's own report. The fixes (cones copied whole, taps on the start flops, slew and hold repaired after legalization, the except list) are in commit fa16167. Its first run, R27, was killed by the machine's memory limit when a detailed route started by the project's own check chain ran beside it ([runs/r27_margin_eco_oom.rst](runs/r27_margin_eco_oom.rst)); the Makefile no longer lets a check rebuild stages. R28 reran it ([runs/r28_margin_eco.rst](runs/r28_margin_eco.rst)) and its sign-off ended `SIGNOFF FAIL gftt_margin (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults`. Every check but `record` passed, equivalence, frozen, gate-level runs, DRC, routing and the goals among them (cells moved 0, removed 143); `record` fails because `runs/signoff.csv` holds no `gftt_margin` figures yet, which a run with `--record` writes. Setup at SS is +48.4 ps (within 5 ps of release 1.1) and hold at FF +9.3 ps in `func` and +7.6 ps in `shift` (release 1.1's own target of +10 ps, missed).
 - Detailed routing of the ECO: every run so far left about 100 to 300 router violations that it did not clear, with ``DRT-1231`` on two untouched scan inputs beside the patch ([runs/r25_margin_eco_route.rst](runs/r25_margin_eco_route.rst)).
 - `runs/signoff.csv` has no `gftt_margin` figures, and no release run of 1.2 from a clean clone was made. The own checks on a routed ECO database (skew, Vt share, scan shift, four-state start-up) have not run; the floorplan and scan check passed on R26's database.
 
