@@ -275,7 +275,7 @@ mode.
 The constraints define both clocks with a 50% duty cycle and an uncertainty
 of 35 ps for setup and 10 ps for hold, in both modes. Every level that
 crosses between the clocks goes through a two-flop synchronizer, except the
-56-bit configuration copy, which is held while its request is high. Each
+64-bit configuration copy, which is held while its request is high. Each
 crossing is bounded to 1,176 ps without a hold check, and no clock groups are
 used.
 

@@ -215,7 +215,31 @@ high, except while an early ``pix_eof`` is followed by internal zeros.
 transfer, so the first tracked word of a frame can be taken at the fifth edge.
 After each transfer ``trk_ready`` is low for at least two cycles, so the port
 takes at most one word every three cycles, and it stays low while the word's
-disc is marked.
+disc is marked. The table gives the time for each word, with ``R`` the disc
+radius in squares and ``n`` the number of grid words that the disc engine
+visits (specification, Occupancy grid and disc, and Disc engine). The engine
+visits one grid word for each group of four grid rows and each 64 squares of
+columns that the disc's bounding square touches, so ``n`` is at most
+``(ceil(R / 2) + 1) * (ceil(R / 32) + 1)``, which is 18 at ``R = 16`` and 99 at
+``R = 63``, and less where the frame's edge cuts the disc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - tracked word
+     - ``trk_ready`` low after its transfer, cycles
+   * - outside the frame, or in a set of another camera
+     - 2
+   * - marks a disc
+     - ``2n + 5``
+   * - taken at the fifth edge after the ``pix_sof`` transfer
+     - as above, plus ``max(0, 2R - 2)`` while the table of disc half widths
+       is built
+
+With ``n`` at its bound, the longest time is ``2n + 3 + max(2, 2R)`` cycles,
+which is 71 at ``R = 16`` and 327 at ``R = 63``. After the last word of the
+frame's own set ``trk_ready`` stays low until the next frame starts.
 
 Each reset pin is sampled by two flops. The ready and valid outputs of a
 domain fall at the first edge at which its synchronized reset is high, which
@@ -266,6 +290,12 @@ A packet is two bytes, a command byte with ``first`` set and a data byte with
 ``first`` clear. The command byte is ``{write[7], node[6:4], register[3:0]}``,
 and this block's node address is 1. The node forwards every byte in order,
 after a latency of its own.
+
+The node performs a packet at the ``clk_ring`` edge at which it offers the
+packet's data byte at ``ring_out``. A read returns the register as it stands
+before that edge, and a write takes effect at that edge. This is the edge after
+the node takes the data byte if its output is free, or a later one while
+``ring_out_ready`` holds the output.
 
 * A read addressed to node 1 is forwarded with its data byte replaced by the
   register value.
@@ -345,8 +375,9 @@ Registers are byte wide on ``clk_ring``. Unused bits read 0.
      - read 0, write ignored
      -
 
-Reads of registers 0 to 8 and 11 return the bytes as written. A commit does not
-change them. MARGIN joins the committed set, the transfer copy and the core's
+Reads of registers 0 to 8 and 11 return the bytes as written, with the unused
+bits of registers 4, 6 and 8 read as 0. A commit does not change them. MARGIN
+joins the committed set, the transfer copy and the core's
 loaded copy with the other fields, under the same rules for commits, transfers
 and both resets (``doc/plan.rst``, Configuration and status, and Resets), and a
 frame applies it from its start (``doc/plan.rst``, Candidates). The size check
@@ -378,12 +409,12 @@ Status flags
      - a commit with an illegal size
      - STATUS bit 2, ring reset
 
-A core flag set at a ``clk_core`` edge reads 1 in every STATUS read whose data
-byte the node takes 4 or more ``clk_ring`` cycles later. After a write that
-clears a core flag, with no clear of that flag open, a STATUS read whose data
-byte the node takes 8 or more ``clk_ring`` cycles later reads the flag as 0,
-unless the core set it again. ``refused_size`` reads 1 from the cycle after the
-refused commit and 0 from the cycle after its clearing write.
+A core flag set at a ``clk_core`` edge reads 1 in every STATUS read that the
+node performs 4 or more ``clk_ring`` cycles later. After a write that clears a
+core flag, with no clear of that flag open, a STATUS read performed 8 or more
+``clk_ring`` cycles after that write reads the flag as 0, unless the core set
+it again. ``refused_size`` reads 1 from the cycle after the refused commit and
+0 from the cycle after its clearing write.
 
 Colliding requests
 ------------------
@@ -422,9 +453,9 @@ Colliding requests
      - The frame streams in and its walk runs as usual, and it sends only
        the empty-frame word.
    * - ring read of COMMIT while a transfer starts
-     - The read returns ``pending`` as it stands in the cycle the node takes
-       the data byte. Both sides are in one clock domain, so the outcome is
-       exact in simulation.
+     - The read returns ``pending`` as it stands at the edge at which the node
+       performs the read. Both sides are in one clock domain, so the outcome
+       is exact in simulation.
    * - ring read of a byte register after a commit
      - It returns the written byte. Commits never change the byte registers,
        and packets pass the node one at a time, so a read and a commit never
@@ -450,7 +481,11 @@ Colliding requests
        ``pix_sof`` transfer, and the set then belongs to that frame.
    * - tracked set of another camera
      - It is taken whole through its ``trk_last``, marks nothing, sets
-       ``camera_mismatch``, and the frame waits for another set.
+       ``camera_mismatch``, and the frame waits for another set. The core
+       sets the flag at the third ``clk_core`` edge after the transfer of the
+       set's first word, or later if that word waits for the table of disc
+       half widths, and no later than ``max(3, 2R + 1)`` edges after the
+       transfer of the set's last word (127 at ``R = 63``).
    * - tracked set offered after the frame's set is complete
      - ``trk_ready`` is low until the next frame starts.
    * - tracked set cut by a core reset

@@ -1379,7 +1379,9 @@ are kept to about 16 bits a stage.
 Throughput
 ----------
 
-The block must carry pixels in at least 95% of its cycles. A frame's cycles
+The block must carry pixels in at least 95% of its cycles in every frame of
+at least 192 columns and 64 rows. Frames narrower or shorter than that may
+stall more. A frame's cycles
 run from the cycle that takes its first pixel to the cycle in which
 ``pix_ready`` is high again after its barrier, with pixels always offered,
 ``feat_ready`` always high and the tracked set sent at frame start. Its stalled
