@@ -7,8 +7,6 @@ LIB_BUILD ?= build/lib
 SYNTH_BUILD ?= build/synth
 PNR_BUILD ?= build/pnr
 SIGNOFF_OUT ?= build/signoff
-ECO_BUILD ?= build/eco
-ECO_PNR = $(ECO_BUILD)/pnr
 OPENROAD ?= openroad -exit -no_init -threads 4
 
 include flow/lib/Makefile.inc
@@ -32,7 +30,7 @@ SDC_FILES = flow/sdc/gftt_func.sdc flow/sdc/gftt_shift.sdc
 COMMON = flow/common.tcl $(wildcard flow/corners.tcl)
 
 
-.PHONY: eco-src eco-synth eco-margin check-xprop-margin
+.PHONY: bench-src check-reset-overlap netlist
 .PHONY: all help lib synth floorplan pdn global place cts groute route eco finish views \
         bench picture signoff ci-flow check-floorplan check-skew check-cells check-scan check-xprop check-vt check-reset-proof clean FORCE
 
@@ -41,11 +39,16 @@ all: finish
 help:
 	@echo "make lib synth floorplan pdn place cts route eco finish signoff"
 
+# synthesis reads only the top and the file list of design.json, so a change of its bench rebuilds nothing
 $(HASH_DIR)/synth.sha: $(LIB_BUILD)/approved.txt FORCE
-	$(call content_stamp,$(RTL_FILES) design.json flow/synth/* $(LIB_BUILD)/approved.txt flow/sdc/gftt_func.sdc)
+	@mkdir -p $(HASH_DIR)
+	@python3 -c 'import json; d = json.load(open("design.json")); print(json.dumps([d["top"], d["files"], d["inc"]]))' \
+	  > $(HASH_DIR)/design_synth.json
+	$(call content_stamp,$(RTL_FILES) $(HASH_DIR)/design_synth.json flow/synth/* $(LIB_BUILD)/approved.txt flow/sdc/gftt_func.sdc)
 
 $(SYNTH_NETLIST): $(HASH_DIR)/synth.sha
 	$(MAKE) synth
+netlist: $(SYNTH_NETLIST)
 
 $(HASH_DIR)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) flow/floorplan.tcl $(COMMON))
@@ -106,12 +109,11 @@ finish: $(PNR_BUILD)/6_final.odb
 # hand-off views of the final database, with the verdict of the sign-off run that judged them
 # nothing is rebuilt; the SDC of each mode and corner is written out of a session of its own, so that it stands alone
 # without the sign-off helper that sets the port budgets; each is read back and compared with the sign-off's reports
-# the release's database is the ECO's; VIEWS_PNR=build/pnr VIEWS_SIGNOFF=gftt gives release 1.1's views
 HANDOFF ?= build/handoff
 VIEWS_BUILD ?= build/views
 VIEW_CORNERS = SS TT FF
-VIEWS_PNR ?= $(ECO_BUILD)/pnr
-VIEWS_SIGNOFF ?= gftt_margin
+VIEWS_PNR ?= $(PNR_BUILD)
+VIEWS_SIGNOFF ?= gftt
 SIGNOFF_REPORT = $(SIGNOFF_OUT)/$(VIEWS_SIGNOFF)/report.json
 views: $(VIEWS_PNR)/6_final.odb
 	python3 flow/manifest.py $(SIGNOFF_REPORT)
@@ -137,68 +139,26 @@ views: $(VIEWS_PNR)/6_final.odb
 	  | tee $(VIEWS_BUILD)/compare.txt
 	python3 flow/manifest.py $(SIGNOFF_REPORT) --handoff $(HANDOFF) $(addprefix --source ,$(SDC_FILES))
 
-# release 1.2: the margin register as an ECO on release 1.1's routed database
-# the patches in eco/ apply to a copy, so that the frozen RTL, bench and scripts still build release 1.1
-ECO_SRC = $(ECO_BUILD)/src
-ECO_HASH = $(ECO_BUILD)/hash
-ECO_SYNTH = $(ECO_BUILD)/synth
-ECO_NETLIST = $(ECO_SYNTH)/results/asap7/gftt/base/1_2_yosys.v
-ECO_INPUTS = $(RTL_FILES) tb/gftt_tb.sv $(wildcard tests/cases/*.hex) tests/gen_cases.py model/gftt_model.py \
-             eco/margin_rtl.patch eco/margin_tb.patch
-
-$(ECO_HASH)/src.sha: FORCE
-	@mkdir -p $(ECO_HASH)
-	@sha256sum $(ECO_INPUTS) > $@.new
+# the bench: the locked testbench with the margin runs patched in, and the margin cases from the model
+BENCH_SRC = build/src
+BENCH_INPUTS = tb/gftt_tb.sv $(wildcard tests/cases/*.hex) tests/bench/gftt_tb.patch tests/gen_cases.py model/gftt_model.py
+$(BENCH_SRC)/bench.sha: FORCE
+	@mkdir -p $(BENCH_SRC)
+	@sha256sum $(BENCH_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_SRC)/done: $(ECO_HASH)/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb $(ECO_SRC)
-	cp -r tests/cases $(ECO_SRC)/tests
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < eco/margin_rtl.patch
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < eco/margin_tb.patch
-	python3 tests/gen_cases.py --margin-cases $(ECO_SRC)/tests/cases
+$(BENCH_SRC)/done: $(BENCH_SRC)/bench.sha
+	rm -rf $(BENCH_SRC)/tb $(BENCH_SRC)/tests
+	mkdir -p $(BENCH_SRC)/tests
+	cp -r tb $(BENCH_SRC)
+	cp -r tests/cases $(BENCH_SRC)/tests
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(BENCH_SRC) < tests/bench/gftt_tb.patch
+	python3 tests/gen_cases.py --margin-cases $(BENCH_SRC)/tests/cases
 	touch $@
-eco-src: $(ECO_SRC)/done
-
-# the patched copy through the same synthesis script
-$(ECO_HASH)/synth.sha: $(ECO_SRC)/done $(LIB_BUILD)/approved.txt FORCE
-	@sha256sum $(ECO_SRC)/rtl/*.sv eco/design_margin.json flow/synth/* $(LIB_BUILD)/approved.txt flow/sdc/gftt_func.sdc > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_NETLIST): $(ECO_HASH)/synth.sha
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/synth/config.mk DESIGN_JSON=$(CURDIR)/eco/design_margin.json \
-	  WORK_HOME=$(abspath $(ECO_SYNTH)) APPROVED_LIB=$(abspath $(LIB_BUILD)) synth
-	python3 flow/check_cells.py --macros 'fakeram*' $(LIB_BUILD)/approved.txt $@
-eco-synth: $(ECO_NETLIST)
-
-# the patch: cones of the changed and new sinks of the patched netlist
-ECO_PATCH = $(ECO_BUILD)/patch.json
-$(ECO_HASH)/patch.sha: $(ECO_NETLIST) $(SYNTH_NETLIST) $(PNR_BUILD)/6_final.odb FORCE
-	@sha256sum $(ECO_NETLIST) $(SYNTH_NETLIST) $(PNR_BUILD)/6_final.odb eco/cones.py eco/netlist.py > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_PATCH): $(ECO_HASH)/patch.sha
-	python3 eco/cones.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --lib-dir $(LIB_BUILD) --out $@ \
-	  | tee $(ECO_BUILD)/patch.log
-
-# the ECO stage on release 1.1's final database, then fill, GDS and views as in release 1.1
-$(ECO_HASH)/margin.sha: $(PNR_BUILD)/6_final.odb $(ECO_PATCH) FORCE
-	@sha256sum $(PNR_BUILD)/6_final.odb $(PNR_BUILD)/scan_chains.txt $(ECO_PATCH) eco/margin.tcl eco/margin_scan.tcl eco/overlap_nets.py \
-	  $(SDC_FILES) $(COMMON) flow/scan_pairs.tcl > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_PNR)/6_eco.odb: $(ECO_HASH)/margin.sha
-	@mkdir -p $(ECO_PNR)/logs
-	PNR_BUILD_DIR=$(abspath $(ECO_PNR)) ECO_START_DIR=$(abspath $(PNR_BUILD)) ECO_PATCH=$(abspath $(ECO_BUILD)/patch.tcl) \
-	  $(OPENROAD) eco/margin.tcl 2>&1 | tee $(ECO_PNR)/logs/6_eco.log
-$(ECO_HASH)/margin_finish.sha: $(ECO_PNR)/6_eco.odb FORCE
-	@sha256sum $(ECO_PNR)/6_eco.odb flow/finish.tcl $(SDC_FILES) $(COMMON) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_PNR)/6_final.odb: $(ECO_HASH)/margin_finish.sha
-	PNR_BUILD_DIR=$(abspath $(ECO_PNR)) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_PNR)/logs/6_final.log
-eco-margin: $(ECO_PNR)/6_final.odb
+bench-src: $(BENCH_SRC)/done
 
 check-cells:
 	python3 flow/check_cells.py --macros 'fakeram*' $(LIB_BUILD)/approved.txt \
-	  $(wildcard $(SYNTH_NETLIST) $(PNR_BUILD)/[1-7]_*.odb $(ECO_NETLIST) $(ECO_PNR)/6_*.odb)
+	  $(wildcard $(SYNTH_NETLIST) $(PNR_BUILD)/[1-7]_*.odb)
 
 # the chain list that belongs to a database: placement writes 3_scan_chains.txt with its stitched chains, and the
 # clock-tree stage writes scan_chains.txt when it orders them again, which every later database keeps
@@ -211,7 +171,7 @@ check-floorplan: $(FLOORPLAN_ODB)
 
 # scan shift through every chain, on a stitched database
 SCAN_ODB ?= $(PNR_BUILD)/3_place.odb
-# CHECK_BUILD names the folder that a check writes into, the ECO's for its database
+# CHECK_BUILD names the folder that a check writes into
 CHECK_BUILD ?= $(PNR_BUILD)
 check-scan: $(SCAN_ODB)
 	SCAN_BUILD_DIR=$(abspath $(CHECK_BUILD))/scan_shift tests/scan_shift/run.sh $(SCAN_ODB) $(call chain_list,$(SCAN_ODB))
@@ -220,9 +180,9 @@ check-scan: $(SCAN_ODB)
 check-xprop: $(SYNTH_NETLIST)
 	XPROP_BUILD_DIR=$(abspath $(SYNTH_BUILD))/xprop tests/xprop/run.sh $(SYNTH_NETLIST)
 
-# four-state start-up of the patched netlist
-check-xprop-margin: $(ECO_NETLIST)
-	XPROP_BUILD_DIR=$(abspath $(ECO_SYNTH))/xprop tests/xprop/run.sh $(ECO_NETLIST)
+# both resets at their minimum, with a transfer open and from random power-up states, each followed by a frame
+check-reset-overlap:
+	RESET_OVERLAP_BUILD_DIR=$(abspath build/reset_overlap) tests/reset_overlap/run.sh
 
 # proof that the line buffer's read strobe needs no reset of its own under the specification's reset length
 check-reset-proof:
@@ -255,33 +215,24 @@ picture:
 	PICTURE_ODB=$(PICTURE_ODB) PICTURE_DEF=build/picture/picture.def $(OPENROAD) flow/picture.tcl
 	PICTURE_DEF=build/picture/picture.def PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r flow/picture.py
 
-bench:
+bench: bench-src
 	signoff run signoff/gftt.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# the whole sign-off: every stage, the project's own checks on the final database, then the command;
-# every check runs even when an earlier one fails; SIGNOFF_FLAGS=--record records the run's figures in runs/signoff.csv
-# release 1.1 and its sign-off first, then the margin ECO on its database, its checks and its sign-off, with the locked
-# bench on the patched RTL as a run of its own
+# the whole sign-off: every stage, the project's own checks on the final database, then the command, and the locked
+# bench with its ten runs on the same RTL as a run of its own; every check runs even when an earlier one fails;
+# SIGNOFF_FLAGS=--record records the run's figures in runs/signoff.csv
 SIGNOFF_FLAGS ?=
 FINAL_ODB = $(PNR_BUILD)/6_final.odb
-ECO_ODB = $(ECO_PNR)/6_final.odb
-signoff: finish
+signoff: finish bench-src
 	@failed=0; \
 	for check in check-cells check-floorplan "check-floorplan FLOORPLAN_ODB=$(FINAL_ODB)" \
 	             "check-skew SKEW_ODB=$(FINAL_ODB)" "check-vt VT_ODB=$(FINAL_ODB)" \
-	             "check-scan SCAN_ODB=$(FINAL_ODB)" check-xprop check-reset-proof; do \
+	             "check-scan SCAN_ODB=$(FINAL_ODB)" check-xprop check-reset-proof check-reset-overlap; do \
 	  $(MAKE) $$check || { echo "FAILED: $$check"; failed=1; }; \
 	done; \
+	signoff run signoff/gftt.toml -D design=tests/bench/design_locked.json --only design,bench \
+	  --out $(SIGNOFF_OUT)/gftt_locked || failed=1; \
 	signoff run signoff/gftt.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gftt || failed=1; \
-	$(MAKE) eco-margin || { echo "FAILED: eco-margin"; exit 1; }; \
-	for check in check-cells "check-floorplan FLOORPLAN_ODB=$(ECO_ODB)" \
-	             "check-skew SKEW_ODB=$(ECO_ODB) CHECK_BUILD=$(ECO_PNR)" "check-vt VT_ODB=$(ECO_ODB) CHECK_BUILD=$(ECO_PNR)" \
-	             "check-scan SCAN_ODB=$(ECO_ODB) CHECK_BUILD=$(ECO_PNR)" check-xprop-margin; do \
-	  $(MAKE) $$check || { echo "FAILED: $$check"; failed=1; }; \
-	done; \
-	signoff run signoff/gftt_margin.toml -D bench=locked --only design,bench --out $(SIGNOFF_OUT)/gftt_margin_locked \
-	  || failed=1; \
-	signoff run signoff/gftt_margin.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gftt_margin || failed=1; \
 	exit $$failed
 
 clean:

@@ -58,11 +58,11 @@
   "bench": {
     "top": "gftt_tb",
     "files": [
-      "tb/gftt_tb.sv"
+      "build/src/tb/gftt_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -76,7 +76,9 @@
       "+test=errors",
       "+test=heap_edges",
       "+test=contrast",
-      "+test=tracked"
+      "+test=tracked",
+      "+test=margin",
+      "+test=margin_workload"
     ]
   },
   "spec": "doc/plan.rst",

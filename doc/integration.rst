@@ -416,14 +416,18 @@ power-up, because no flop has a reset pin and the block has no reset of its
 own.
 
 Each pin feeds a two-stage synchronizer (``reset_sync``) in its own domain,
-and the constraints bound the path from the pin to the first stage to
-1,176 ps without a hold check. Assertion and release both pass the two
+and ``rst_ring_n`` also feeds one on ``clk_core``, through which the core
+ignores the ring's handshakes while the ring is in reset. The constraints bound
+the path from the pin to each first stage to 1,176 ps without a hold check. Assertion and release both pass the two
 stages, so the domain's logic acts on a change of its pin two edges after the
 edge that first samples it. The ready and valid outputs fall at that edge,
 and traffic taken in the cycles before it may be lost.
 
 The two resets can be applied alone or together, and the order in which they
-end is free. After a core reset the pixel source must restart at a frame
+end is free. Together means that both pins are low at once for at least two
+``clk_core`` cycles, as they are when both fall in the same cycle and each is
+held for its minimum. Both resets then give the reset configuration in the
+first frame, whatever a transfer in flight or the power-up state held. After a core reset the pixel source must restart at a frame
 start, because every pixel up to the next ``pix_sof`` is discarded. After a
 ring reset alone the host must commit its configuration again, because the
 core keeps its loaded copy while the ring registers read their reset values.
@@ -517,16 +521,17 @@ hold it at 0. In capture the clock gates follow their functional enables.
 Each ``scan_out[k]`` is driven through an AND gate with ``scan_en``, so it is
 low outside shift.
 
-The shift constraints of the sign-off hold ``scan_en`` at 1. The hand-off
-shift SDCs hold its loads instead, the SE pins of the 8,820 scan flops and
-the B pins of the eight scan-out gates (``scan_out_gate_k``), and leave the
-SE pins of the 17 clock gates (``ICGx1_ASAP7_75t_R``) free. With SE held at
-1, the condition of the gate's falling arc in the ASAP7 Liberty is true, and
-OpenSTA then disables the unconditional arc that carries the rising edge, so
-the 4,926 registers behind the gates would go untimed. The sign-off times
-them with its own copy of the sequential Liberty, in which that arc has no
-condition. A chip that times shift in OpenSTA with the kit's Liberty must
-not hold ``scan_en`` itself at 1, for the same reason.
+In the shift constraints ``scan_en`` is timed like the other inputs, 3.0 ns
+outside the block against ``clk_core``, up to the SE pins of the scan flops,
+the SE pins of the 17 clock gates and the scan-out gates. Nothing holds it
+or its loads at 1. OpenSTA times no path into a pin under case analysis,
+and the scan flop's checks on D do not depend on SE, so a case analysis
+would only hide the scan enable paths. With SE held at 1, the condition of
+the clock gate's falling arc in the ASAP7 Liberty is also true, and OpenSTA
+then disables the unconditional arc that carries the rising edge, so the
+registers behind the gates would go untimed. A chip that times shift in
+OpenSTA with the kit's Liberty must not hold ``scan_en`` or its loads at 1
+for the same reason.
 
 The scan flop has an inverted output only, and each flop passes it to the
 next scan input, so a bit is inverted at every flop along a chain. A bit
@@ -571,10 +576,6 @@ in both modes.
    * - FF
      - ``u_line_buffer.g_row[3].ahead[122]``
      - ``u_config_cdc.u_ring.transfer_set[51]``
-
-The shift SDCs hold the scan enable pins of the scan flops and the scan-out
-gates at 1 in place of the ``scan_en`` port, so that the clock gates keep
-passing the clock (see Test).
 
 Each SDC is read back into OpenSTA with the final netlist, the approved
 Liberty and the SPEF of its corner and the memory Liberty, one corner a

@@ -688,6 +688,13 @@ level crosses through a two-flop ``synchronizer``.
 #. The ring drops ``request`` on synchronized ``acknowledge = 1``.
 #. The core drops ``acknowledge`` on synchronized ``request = 0``.
 
+The core takes no request and no clear from the ring while the ring may still
+hold one that its reset is about to cut. It samples ``rst_ring_n`` through a
+``reset_sync`` of its own on ``clk_core`` (``u_ring_reset_sync``), and while
+that sampler reads the pin low it treats the synchronized ``request`` and
+``clear_req`` as 0. It then loads nothing, clears no flag and holds
+``acknowledge`` and ``clear_ack`` at 0.
+
 The transfer copy changes only while both levels are low. The committed set,
 the transfer copy and the loaded copy are 64 bits from release 1.2,
 ``{margin[7:0], threshold[15:0], distance[7:0], budget[10:0], width[10:0],
@@ -714,7 +721,8 @@ Resets
 
 Each reset pin is held low for at least four cycles of its clock. It drives a
 ``reset_sync`` of two flops in its own domain, and every flop that needs a
-reset takes the synchronized level synchronously. While a domain is in reset,
+reset takes the synchronized level synchronously. ``rst_ring_n`` also drives
+the core's sampler of the ring reset (Configuration and status). While a domain is in reset,
 and until its logic can take data, its input ports are not ready and its
 outputs are not valid. The ready and valid outputs are flops, so they fall one
 edge after the synchronized reset rises, and traffic taken just before may be
@@ -754,12 +762,26 @@ lost (``doc/interface.rst``, Transfers).
        core reset, even though the ring then reads reset values.
    * - both resets
      - Every register takes its reset value. The core raises ``need``, the
-       ring sends its reset set and the first frame runs with it. The order in
-       which the two resets end is free.
+       ring sends its reset set and the first frame runs with it. This holds
+       whenever the two pins are low together for at least two ``clk_core``
+       cycles, which includes both pins falling in the same cycle and each
+       held for its minimum. The order in which the two resets end is free.
+       Pulses that overlap less act as one reset alone followed by the other.
 
-The reset pulse of four ring cycles (20 ns) is longer than the core's
-synchronizer delay. A ``request`` cut by a ring reset has therefore either been
-captured whole or never been seen by the core.
+With both pins falling together, the core's reset ends after its sixth edge,
+about 8 ns after the fall, while the ring's reset acts only at its third
+``clk_ring`` edge, 10 to 15 ns after the fall. Until then the ring can still
+hold a request or a clear, left from power-up or from a transfer that its
+reset is about to cut. The core's sampler of ``rst_ring_n`` reads the pin low
+two ``clk_core`` edges after it falls, so with two cycles of overlap it reads
+it low before the core leaves its own reset, and the core takes none of these
+handshakes. The pin stays low for four ring cycles, so the ring's reset has
+cleared ``request`` and the clear requests at least one ring cycle before the
+sampler reads the pin high again. The first request that the core takes after
+both resets is therefore the one that its raised ``need`` brings, with the
+reset set. With a ring reset alone the sampler only delays the core's
+acknowledgement, so a request cut by the reset is either captured whole before
+the pin falls or never taken.
 
 Error cases
 -----------
@@ -1203,8 +1225,9 @@ Hold repair
 
 Setup and hold are repaired at SS and FF together after the tree, after
 global route and after detailed route. ``scan_en`` is left free in every
-flow stage, so that hold repair also covers the shift paths, which the
-sign-off modes hold by case analysis.
+flow stage, so that hold repair also covers the shift paths. The functional
+mode of the sign-off holds it at 0, and the shift mode times it as an input
+with the tester's budget.
 
 The repair margins come from comparing the flow's hold figures with the
 sign-off's at FF on the same database. On the final database of R17, a flow
@@ -1363,9 +1386,9 @@ Timing budgets
    * - ring ports
      - 5,000 - 2,500 - 35
      - 2,465 ps inside the block
-   * - scan shift, every port
+   * - scan shift, every port, ``scan_en`` included
      - 10 ns period, 3.0 ns outside
-     -
+     - 7 ns less 35 ps inside the block
    * - hold
      - 10 ps uncertainty at SS and FF
      -
@@ -1409,102 +1432,6 @@ the drain, the flush of the last band, the walk (two cycles a candidate), disc
 marking and the grid clear (``ceil(H / 16) * ceil(W / 256)`` cycles). The four
 cameras need 491.5 Mpixel/s, and 95% of 850 MHz is 807.5 Mpixel/s.
 
-Margin patch of release 1.2
----------------------------
-
-Release 1.2 adds MARGIN as an ECO on release 1.1's final database. The RTL
-change is ``eco/margin_rtl.patch``, which make applies to a copy of the RTL,
-so the frozen RTL still builds release 1.1. The copy is synthesized with the
-same script, and ``eco/cones.py`` compares the two netlists sink by sink. A
-sink is a flop's D or clock pin, an input of a clock gate or a memory, or an
-output port, and sinks are matched by cell and pin name. A sink is changed
-when its logic reads a new flop or gives other values on random words at the
-matched leaves. The fan-in cones of the changed and new sinks, taken from the
-patched netlist down to flop outputs, memory outputs, clock gates and ports,
-are the patch.
-
-.. list-table:: Registers of the patch
-   :header-rows: 1
-
-   * - unit
-     - register
-     - flops
-     - clock
-   * - ``config_regs``
-     - ``margin``, ``committed_set[63:56]``
-     - 16
-     - ``clk_ring``
-   * - ``config_cdc_ring``
-     - ``transfer_set[63:56]``
-     - 8
-     - ``clk_ring``
-   * - ``config_cdc_core``
-     - ``config_copy[63:56]``
-     - 8
-     - ``clk_core``, free
-   * - ``pixel_input``
-     - ``frame_margin``
-     - 8
-     - ``clk_core``, free
-   * - ``suppress_unit``
-     - ``margin_low`` (``M + B``), ``margin_x_end`` (``W + B - M``),
-       ``margin_y_end`` (``H + B - M``), ``decision_in_margin``
-     - 33
-     - ``clk_core``, free
-
-The bounds are registered every cycle from the frame's fields, as the row end
-is, and the window stage compares the window position against them. A
-position ``x`` sits ``B`` columns behind the window, so ``x >= M`` and
-``x <= W - 1 - M`` read ``margin_low <= x + B < margin_x_end``, and likewise
-in ``y``. The changed sinks are the D pins of ``u_suppress.sup_candidate``,
-which now also needs ``decision_in_margin``, and of the eight
-``u_ring_node.ring_out_data`` flops, whose read path gains register 11.
-
-The patched netlist holds 73 new flops, and the cones of the 9 changed sinks
-and the new flops hold 669 logic cells, so the patch adds 742 cells. Each of
-the 160 start flops whose output the cones read reaches them through a buffer
-beside the flop, so that the flop's own net gains one light load. Two buffers
-feed the new flops' scan enables, and each endpoint of the patch and each
-rewired scan hop (73 flops put into chains and the hand-over below) may need a
-hold buffer, so the patch's count is 742 + 160 + 2 + 76 = 980 cells. The ECO
-configuration allows twice that, 1,960 cells added, with repair buffers. The
-cones of the changed sinks in release 1.1 that nothing reads once the sinks
-move to the new cones are the start cells that the patch removes: 143 on
-release 1.1's final database. No start cell moves. Taking from the database
-the nets that gave the same random words as a cone's net shrank the patch to
-525 cells in R25's last run and in R26, but two such nets differed on rare words, and R26's
-equivalence check found 17 registers wrong, so the cones are copied whole.
-
-The stage ``eco/margin.tcl`` takes release 1.1's final database, adds the
-patch with every start cell in place, removes the logic left without loads and
-places each new cell at the mean of the pins that it connects. An 8 x 8 um
-bin takes new cells up to a tenth of the area that its start cells leave
-free, a cell whose bin is full goes to the nearest bin with room, and detailed
-placement legalizes them with two free sites on each side and every start
-cell locked. Without the bins, the mean places put 600 of 800 new cells
-into 20 x 60 um beside the configuration registers and the clock tree's
-roots, where the router left about 300 violations that it could not clear. A new flop hangs on the
-nearest leaf that already clocks flops of its own unit. For ``clk_core`` this
-is a leaf under a band's free head, because the three core units of the patch
-run free, and a flop on a clock gate copy's leaf would miss the load while its
-gated neighbour idles. The ``clk_ring`` flops hang on ring leaves. Repair then
-sizes and buffers only the patch's cells and the nets whose pins changed, and
-only the changed nets are routed again. The new flops of each clock take their
-scan enable from one new buffer on the scan enable net nearest to them, so
-that one net of the scan enable tree for each clock is routed again. The nets
-whose M1 and M2 wires run over a new cell, which the release's router laid
-over fillers, are routed again too. Once the cells stand, slew is repaired
-once more on placement estimates, since the new nets have no extracted
-parasitics in the stage.
-
-The 24 new ``clk_ring`` flops start chain 4 ahead of the 228 ring flops, so
-one hop still crosses between the clocks. The 8,893 flops then give five chains
-of 1,112 and three of 1,111. Chain 4 would hold 1,126, so it hands its last 14
-core flops to the ends of two chains with room, which takes three pins a
-chain (the two gates and the first handed flop). The 49 new core flops go in
-ahead of the nearest member of a chain with room, a member on the same leaf
-counted 20 um nearer, never between a synchronizer's two stages.
-
 Verification
 ------------
 
@@ -1514,10 +1441,11 @@ reference model, whose expected words ``tests/gen_cases.py`` writes into
 ``tests/cases``. It judges every output in every cycle once each domain's
 reset has acted. Sign-off runs it on the RTL, with coverage and mutants, and
 on the synthesized and final netlists from random and all-ones starts.
-Release 1.2's bench is the locked bench with ``eco/margin_tb.patch`` applied to
-a copy, which adds the two margin runs and reads MARGIN in its register checks.
-The ECO's sign-off configuration also runs the locked bench with its ten runs
-on the patched RTL, where MARGIN stays at its reset value.
+The bench of the sign-off is the locked testbench with
+``tests/bench/gftt_tb.patch`` applied to a copy (``make bench-src``), which adds
+the two margin runs and reads MARGIN in its register checks. The locked
+testbench also runs unchanged with its ten runs, where MARGIN stays at its
+reset value.
 
 .. list-table::
    :header-rows: 1
@@ -1553,13 +1481,13 @@ on the patched RTL, where MARGIN stays at its reset value.
    * - ``tracked``
      - sets of another camera, empty sets, words outside the frame, sets
        offered before the frame starts
-   * - ``margin`` (release 1.2)
+   * - ``margin``
      - candidates at ``x`` = ``E - 1``, ``E``, ``W - 1 - E``, ``W - E`` and
        likewise in ``y`` for ``M`` = 2, 3, 4, 10, 69 and 130, ``M`` = 31, 32
        and 255, a commit of MARGIN 0 to 23 cycles before a ``pix_sof``
        transfer, read-back of register 11, a ring reset and a core reset with
        MARGIN set, and an access in the first cycle after each
-   * - ``margin_workload`` (release 1.2)
+   * - ``margin_workload``
      - the ``workload`` frames with MARGIN 12, and the pixel share
 
 The mutants check of sign-off leaves one survivor in control logic: the core

@@ -3,8 +3,9 @@ module config_cdc (
   input  logic        reset_ring,
   input  logic        clk_core,
   input  logic        reset_core,
+  input  logic        rst_ring_n,
   input  logic        commit,
-  input  logic [55:0] committed_set,
+  input  logic [63:0] committed_set,
   input  logic [1:0]  clear_start,
   output logic        pending,
   output logic        framing_error,
@@ -12,11 +13,11 @@ module config_cdc (
   input  logic        set_framing_error,
   input  logic        set_camera_mismatch,
   output logic        config_loaded,
-  output logic [55:0] config_copy
+  output logic [63:0] config_copy
 );
 
   logic        request;
-  logic [55:0] transfer_set;
+  logic [63:0] transfer_set;
   logic [1:0]  clear_request;
   logic        need;
   logic        acknowledge;
@@ -46,6 +47,7 @@ module config_cdc (
   config_cdc_core u_core (
     .clk                 (clk_core),
     .reset               (reset_core),
+    .rst_ring_n          (rst_ring_n),
     .ring_request        (request),
     .ring_transfer_set   (transfer_set),
     .ring_clear_request  (clear_request),

@@ -9,7 +9,7 @@ module config_regs (
   input  logic        framing_error,
   input  logic        camera_mismatch,
   output logic        commit,
-  output logic [55:0] committed_set,
+  output logic [63:0] committed_set,
   output logic [1:0]  clear_start
 );
 
@@ -18,12 +18,14 @@ module config_regs (
   localparam logic [10:0] BUDGET_RESET = 11'd256;
   localparam logic [10:0] WIDTH_RESET = 11'd1280;
   localparam logic [9:0]  HEIGHT_RESET = 10'd800;
+  localparam logic [7:0]  MARGIN_RESET = 8'd0;
 
   logic [15:0] threshold;
   logic [7:0]  distance;
   logic [10:0] budget;
   logic [10:0] width;
   logic [9:0]  height;
+  logic [7:0]  margin;
   logic        refused_size;
   logic        size_legal;
   logic        commit_write;
@@ -46,6 +48,7 @@ module config_regs (
       budget <= BUDGET_RESET;
       width <= WIDTH_RESET;
       height <= HEIGHT_RESET;
+      margin <= MARGIN_RESET;
     end else if (reg_write) begin
       case (reg_number)
         4'd0: threshold[7:0] <= reg_write_data;
@@ -57,6 +60,7 @@ module config_regs (
         4'd6: width[10:8] <= reg_write_data[2:0];
         4'd7: height[7:0] <= reg_write_data;
         4'd8: height[9:8] <= reg_write_data[1:0];
+        4'd11: margin <= reg_write_data;
         default: ;
       endcase
     end
@@ -65,9 +69,9 @@ module config_regs (
   // committed set
   always_ff @(posedge clk) begin
     if (reset) begin
-      committed_set <= {THRESHOLD_RESET, DISTANCE_RESET, BUDGET_RESET, WIDTH_RESET, HEIGHT_RESET};
+      committed_set <= {MARGIN_RESET, THRESHOLD_RESET, DISTANCE_RESET, BUDGET_RESET, WIDTH_RESET, HEIGHT_RESET};
     end else if (commit) begin
-      committed_set <= {threshold, distance, budget, width, height};
+      committed_set <= {margin, threshold, distance, budget, width, height};
     end
   end
 
@@ -96,6 +100,7 @@ module config_regs (
       4'd8: reg_read_data = {6'd0, height[9:8]};
       4'd9: reg_read_data = {7'd0, pending};
       4'd10: reg_read_data = {5'd0, refused_size, camera_mismatch, framing_error};
+      4'd11: reg_read_data = margin;
       default: reg_read_data = 8'd0;
     endcase
   end

@@ -42,7 +42,7 @@ module gftt #(
   logic        reset_ring;
 
   logic        config_loaded;
-  logic [55:0] config_copy;
+  logic [63:0] config_copy;
   logic        backend_ready;
   logic        set_framing_error;
   logic        set_camera_mismatch;
@@ -58,6 +58,7 @@ module gftt #(
   logic [15:0] frame_threshold;
   logic [7:0]  frame_distance;
   logic [10:0] frame_budget;
+  logic [7:0]  frame_margin;
   logic [1:0]  frame_camera;
   logic [15:0] frame_number;
 
@@ -102,7 +103,7 @@ module gftt #(
   logic [7:0]  reg_write_data;
   logic [7:0]  reg_read_data;
   logic        commit;
-  logic [55:0] committed_set;
+  logic [63:0] committed_set;
   logic [1:0]  clear_start;
   logic        pending;
   logic        framing_error;
@@ -146,6 +147,7 @@ module gftt #(
     .frame_threshold   (frame_threshold),
     .frame_distance    (frame_distance),
     .frame_budget      (frame_budget),
+    .frame_margin      (frame_margin),
     .frame_camera      (frame_camera),
     .frame_number      (frame_number),
     .set_framing_error (set_framing_error)
@@ -217,6 +219,8 @@ module gftt #(
     .clk             (clk_core),
     .reset           (reset_core),
     .frame_width     (frame_width),
+    .frame_height    (frame_height),
+    .frame_margin    (frame_margin),
     .frame_threshold (frame_threshold),
     .score_valid     (score_valid),
     .score_x         (score_x),
@@ -322,6 +326,7 @@ module gftt #(
     .reset_ring          (reset_ring),
     .clk_core            (clk_core),
     .reset_core          (reset_core),
+    .rst_ring_n          (rst_ring_n),
     .commit              (commit),
     .committed_set       (committed_set),
     .clear_start         (clear_start),

@@ -9,7 +9,7 @@ module pixel_input (
   input  logic        pix_eof,
   input  logic [1:0]  pix_cam,
   input  logic        config_loaded,
-  input  logic [55:0] config_copy,
+  input  logic [63:0] config_copy,
   input  logic        backend_ready,
   output logic        px_valid,
   output logic [7:0]  px_data,
@@ -22,6 +22,7 @@ module pixel_input (
   output logic [15:0] frame_threshold,
   output logic [7:0]  frame_distance,
   output logic [10:0] frame_budget,
+  output logic [7:0]  frame_margin,
   output logic [1:0]  frame_camera,
   output logic [15:0] frame_number,
   output logic        set_framing_error
@@ -173,6 +174,7 @@ module pixel_input (
       frame_threshold <= 16'd0;
       frame_distance <= 8'd0;
       frame_budget <= 11'd0;
+      frame_margin <= 8'd0;
       frame_width <= 11'd0;
       frame_height <= 10'd0;
       frame_camera <= 2'd0;
@@ -180,7 +182,7 @@ module pixel_input (
       width_minus_2 <= 11'h7ff;
       height_minus_2 <= 10'h3ff;
     end else if (in_first) begin
-      {frame_threshold, frame_distance, frame_budget, frame_width, frame_height} <= config_copy;
+      {frame_margin, frame_threshold, frame_distance, frame_budget, frame_width, frame_height} <= config_copy;
       frame_camera <= in_cam;
       frame_number <= camera_count[in_cam];
       width_minus_2 <= config_copy[20:10] - 11'd2;

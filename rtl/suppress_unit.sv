@@ -9,6 +9,8 @@ module suppress_unit #(
   input  logic        score_last,
   input  logic [15:0] score,
   input  logic [10:0] frame_width,
+  input  logic [9:0]  frame_height,
+  input  logic [7:0]  frame_margin,
   input  logic [15:0] frame_threshold,
   output logic        sup_valid,
   output logic [10:0] sup_x,
@@ -54,6 +56,17 @@ module suppress_unit #(
 
   always_ff @(posedge clk) begin
     row_end_x <= width_less_one;
+  end
+
+  // margin bounds on window coordinates, which lead positions by BORDER
+  logic [8:0]         margin_low;
+  logic signed [11:0] margin_x_end;
+  logic signed [10:0] margin_y_end;
+
+  always_ff @(posedge clk) begin
+    margin_low <= 9'(frame_margin) + 9'(BORDER);
+    margin_x_end <= 12'(frame_width) + 12'(BORDER) - 12'(frame_margin);
+    margin_y_end <= 11'(frame_height) + 11'(BORDER) - 11'(frame_margin);
   end
 
   // score line schedule
@@ -252,9 +265,12 @@ module suppress_unit #(
   logic [8:0]  greater;
   logic [3:0]  lead;
   logic        decided;
+  logic        in_margin;
 
   assign centre = column_middle[1];
   assign decided = window_valid && window_x >= 11'(2 * BORDER) && window_y >= 10'(2 * BORDER);
+  assign in_margin = 11'(margin_low) <= window_x && $signed({1'b0, window_x}) < margin_x_end
+               && 10'(margin_low) <= window_y && $signed({1'b0, window_y}) < margin_y_end;
 
   always_comb begin
     greater[0] = centre > column_left[0];
@@ -284,6 +300,7 @@ module suppress_unit #(
   logic [8:0]  decision_greater;
   logic [15:0] decision_score;
   logic [3:0]  decision_lead;
+  logic        decision_in_margin;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -300,6 +317,7 @@ module suppress_unit #(
     decision_greater <= greater;
     decision_score <= centre;
     decision_lead <= lead;
+    decision_in_margin <= in_margin;
   end
 
   // code and output register
@@ -320,7 +338,7 @@ module suppress_unit #(
   always_ff @(posedge clk) begin
     sup_x <= decision_x;
     sup_y <= decision_y;
-    sup_candidate <= &decision_greater;
+    sup_candidate <= &decision_greater && decision_in_margin;
     sup_score <= decision_score;
     sup_code <= {decision_lead, mantissa};
     sup_last <= decision_last;

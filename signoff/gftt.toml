@@ -1,7 +1,12 @@
 include = "signoff/gftt.limits.toml"
 
+# the bench is the locked testbench with the margin runs patched in (make bench-src);
+# -D design=tests/bench/design_locked.json runs the locked testbench and its ten runs unchanged
+design = "$design"
+
 # the final stage by default; an earlier database can stand in for the checks that read one
 [vars]
+design = "design.json"
 pnr = "build/pnr"
 stage = "6_final"
 
@@ -77,13 +82,13 @@ reason = "chains are stitched after global placement and ordered by clock arriva
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
-reason = "each reset pin drives only the two-stage reset synchronizer of its own domain"
+reason = "each reset pin drives only two-stage synchronizers: the reset synchronizer of its own domain, and for rst_ring_n also the core's sampler that holds off the ring's handshakes while the ring is in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.u_ring.transfer_set"]
-gated_by = ["u_config_cdc.u_core.u_ring_sync.stage_2"]
-reason = "the transfer copy is held while the request is high, and the core loads it only on its synchronized request"
+gated_by = ["u_config_cdc.u_core.u_ring_sync.stage_2", "u_config_cdc.u_core.u_ring_reset_sync.stage_2"]
+reason = "the transfer copy is held while the request is high, and the core loads it only on its synchronized request, never while it sees the ring's reset pin low"
 
 [[crossing]]
 scheme = "synchroniser"

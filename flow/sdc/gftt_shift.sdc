@@ -24,16 +24,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
-# every flop shifts
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # tester timing on the core clock
 set core [at_mean_arrival clk_core]
-set core_inputs [get_ports {pix_valid pix_data* pix_sof pix_eol pix_eof pix_cam* trk_valid trk_data* trk_last trk_cam* feat_ready scan_in*}]
+# scan_en is timed like the other inputs, so nothing holds it or its loads: OpenSTA times no path into a pin under
+# case analysis, the scan flop's D checks do not depend on SE, and an ASAP7 clock gate with SE held at 1 passes no
+# rising edge
+set core_inputs [get_ports {pix_valid pix_data* pix_sof pix_eol pix_eof pix_cam* trk_valid trk_data* trk_last trk_cam* feat_ready scan_in* scan_en}]
 set core_outputs [get_ports {pix_ready trk_ready feat_valid feat_data* scan_out*}]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -50,7 +50,7 @@ set_output_delay {*}$ring -max 3000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # reset pins
-# as in the functional mode, each pin feeds only the first stage of its reset synchronizer; that stage is a scan flop,
+# as in the functional mode, each pin feeds only the first stage of its reset synchronizers; that stage is a scan flop,
 # which takes SI and ignores D while scan_en is high, so the path keeps a bound of one tester period and no hold check;
 # the zero input delay only names the clock
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
