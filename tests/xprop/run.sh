@@ -48,5 +48,9 @@ iverilog -g2012 -o "$work/xprop.vvp" -s xprop_tb ${forced:+-s force_x} \
   "$root/tests/xprop/xprop_tb.sv" "$netlist" "$root"/tb/macros/*.sv "${models[@]}" "${extra[@]}" \
   2> >(grep -v "sorry: ifnone with an edge-sensitive path" >&2)
 cd "$work"
-vvp -n xprop.vvp | tee xprop.log
-grep -q "^xprop: PASS" xprop.log
+failed=0
+for startup in together minimum; do
+  vvp -n xprop.vvp +startup=$startup | tee xprop_$startup.log || failed=1
+  grep -q "^xprop: PASS" xprop_$startup.log || failed=1
+done
+exit $failed

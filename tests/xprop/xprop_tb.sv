@@ -4,6 +4,7 @@ module xprop_tb;
 
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 8;
+  localparam int MINIMUM_RESET_CYCLES = 4;
   localparam int CORE_RUN_CYCLES = 3000;
 
   logic        clk_core = 1'b0;
@@ -64,16 +65,21 @@ module xprop_tb;
                         "scan_out[7]", "scan_out[6]", "scan_out[5]", "scan_out[4]",
                         "scan_out[3]", "scan_out[2]", "scan_out[1]", "scan_out[0]"};
 
-  logic checking = 1'b0;
+  // outputs of each domain, scan_out in both
+  localparam logic [13:0] CORE_OUTPUTS = 14'b11100011111111;
+  localparam logic [13:0] RING_OUTPUTS = 14'b00011111111111;
+
+  logic checking_core = 1'b0;
+  logic checking_ring = 1'b0;
   int unknown_values = 0;
   int samples = 0;
   int pix_ready_cycles = 0;
 
-  // sampled mid-cycle in both domains
-  task automatic sample(string domain);
+  // sampled mid-cycle in each domain once its pin has been released
+  task automatic sample(string domain, logic [13:0] outputs);
     samples++;
     for (int bit_index = 0; bit_index < 14; bit_index++) begin
-      if (control[13 - bit_index] !== 1'b0 && control[13 - bit_index] !== 1'b1) begin
+      if (outputs[13 - bit_index] && control[13 - bit_index] !== 1'b0 && control[13 - bit_index] !== 1'b1) begin
         unknown_values++;
         if (unknown_values <= 20) begin
           $display("xprop: %s is %b at %t (%s clock)", names[bit_index], control[13 - bit_index], $realtime, domain);
@@ -83,8 +89,8 @@ module xprop_tb;
   endtask
 
   always @(negedge clk_core) begin
-    if (checking) begin
-      sample("core");
+    if (checking_core) begin
+      sample("core", CORE_OUTPUTS);
       if (pix_ready === 1'b1) begin
         pix_ready_cycles++;
       end
@@ -92,26 +98,71 @@ module xprop_tb;
   end
 
   always @(negedge clk_ring) begin
-    if (checking) begin
-      sample("ring");
+    if (checking_ring) begin
+      sample("ring", RING_OUTPUTS);
     end
   end
 
+  task automatic release_core();
+    rst_core_n = 1'b1;
+    checking_core = 1'b1;
+    $display("xprop: rst_core_n released at %t", $realtime);
+  endtask
+
+  task automatic release_ring();
+    rst_ring_n = 1'b1;
+    checking_ring = 1'b1;
+    $display("xprop: rst_ring_n released at %t", $realtime);
+  endtask
+
+  // both pins are low from power-up
+  // together: both released at once after eight cycles of each clock
+  // minimum: each released after four edges of its own clock, so the core leaves reset before the ring's reset has acted
+  // Icarus compares string variables wrongly in a case, so the name is held in a vector
+  logic [8 * 16 - 1:0] startup = "together";
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
-    repeat (RING_RESET_CYCLES) @(posedge clk_ring);
-    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
-    #0.1;
-    rst_core_n = 1'b1;
-    rst_ring_n = 1'b1;
-    checking = 1'b1;
-    $display("xprop: resets released at %t", $realtime);
+    void'($value$plusargs("startup=%s", startup));
+    case (startup)
+      "together": begin
+        repeat (RING_RESET_CYCLES) @(posedge clk_ring);
+        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+        #0.1;
+        release_core();
+        release_ring();
+      end
+      "minimum": begin
+        fork
+          begin
+            repeat (MINIMUM_RESET_CYCLES) @(posedge clk_core);
+            #0.1;
+            release_core();
+          end
+          begin
+            repeat (MINIMUM_RESET_CYCLES) @(posedge clk_ring);
+            #0.1;
+            release_ring();
+          end
+        join
+      end
+      default: begin
+        $display("xprop: FAIL: unknown start-up %0s", startup);
+        $fatal(1);
+      end
+    endcase
 
+    // a loaded copy lets pix_ready rise about 260 core cycles after the core's reset
     repeat (CORE_RUN_CYCLES) @(posedge clk_core);
-    $display("xprop: %0d samples, %0d unknown control output values, pix_ready high in %0d core cycles",
-             samples, unknown_values, pix_ready_cycles);
+    $display("xprop: start-up %0s, %0d samples, %0d unknown control output values, pix_ready high in %0d core cycles",
+             startup, samples, unknown_values, pix_ready_cycles);
     if (unknown_values != 0) begin
-      $display("xprop: FAIL");
+      $display("xprop: FAIL: unknown control outputs after the %0s start-up", startup);
+      $fatal(1);
+    end
+    if (pix_ready !== 1'b1 || ring_in_ready !== 1'b1) begin
+      $display("xprop: FAIL: pix_ready is %b and ring_in_ready %b at the end of the %0s start-up",
+               pix_ready, ring_in_ready, startup);
       $fatal(1);
     end
     $display("xprop: PASS");
