@@ -30,7 +30,7 @@ SDC_FILES = flow/sdc/gftt_func.sdc flow/sdc/gftt_shift.sdc
 COMMON = flow/common.tcl $(wildcard flow/corners.tcl)
 
 
-.PHONY: bench-src check-reset-overlap netlist
+.PHONY: bench-src check-reset-overlap netlist scan-enable-timing
 .PHONY: all help lib synth floorplan pdn global place cts groute route eco finish views \
         bench picture signoff ci-flow check-floorplan check-skew check-cells check-scan check-xprop check-vt check-reset-proof clean FORCE
 
@@ -188,6 +188,11 @@ check-reset-overlap:
 check-reset-proof:
 	FORMAL_BUILD_DIR=$(abspath build/formal) python3 tests/formal/reset_proof.py
 
+# scan_en as a tester input in shift mode, to every load, at one corner of the final database
+SCAN_ENABLE_CORNER ?= SS
+scan-enable-timing:
+	TIMING_CORNER=$(SCAN_ENABLE_CORNER) $(OPENROAD) flow/scan_enable_timing.tcl
+
 VT_ODB ?= $(PNR_BUILD)/3_place.odb
 check-vt: $(VT_ODB)
 	PNR_BUILD_DIR=$(abspath $(CHECK_BUILD)) VT_DATABASE=$(VT_ODB) $(OPENROAD) flow/check_vt.tcl
@@ -227,7 +232,8 @@ signoff: finish bench-src
 	@failed=0; \
 	for check in check-cells check-floorplan "check-floorplan FLOORPLAN_ODB=$(FINAL_ODB)" \
 	             "check-skew SKEW_ODB=$(FINAL_ODB)" "check-vt VT_ODB=$(FINAL_ODB)" \
-	             "check-scan SCAN_ODB=$(FINAL_ODB)" check-xprop check-reset-proof check-reset-overlap; do \
+	             "check-scan SCAN_ODB=$(FINAL_ODB)" check-xprop check-reset-proof check-reset-overlap \
+	             "scan-enable-timing SCAN_ENABLE_CORNER=SS" "scan-enable-timing SCAN_ENABLE_CORNER=FF"; do \
 	  $(MAKE) $$check || { echo "FAILED: $$check"; failed=1; }; \
 	done; \
 	signoff run signoff/gftt.toml -D design=tests/bench/design_locked.json --only design,bench \

@@ -491,3 +491,12 @@ reviewed before the ECO ran. Each case below was fixed in the plan.
      - The ECO configuration runs the locked bench with its ten runs on the
        patched RTL as a run of its own.
      - ``design,bench`` of the ECO configuration with the locked bench
+
+Release 1.3 lays the margin out in a full run of the flow rather than as an
+ECO, so the fixes of E1 and E3 belong to release 1.2's ECO scripts in ``eco/``
+alone. In release 1.3 the clock tree and the scan chains take every flop of
+the margin logic like any other, which ``equiv``, the gate-level runs and the
+floorplan and scan check on the final database cover. E2 is covered by the
+bench check of the sign-off configuration (12 runs), E4 by ``+test=margin``,
+and E5 by the sign-off configuration's run of the locked bench with its ten
+runs (``-D design=tests/bench/design_locked.json``).

@@ -13,6 +13,17 @@ unset_path_exceptions -hold -from [get_clocks clk_ring] -to [get_clocks clk_core
 set_false_path -hold -from [get_clocks clk_ring] \
   -to [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "lib_pin_name == D"]
 set_clock_uncertainty -hold 150 -from [get_clocks clk_ring] -to [get_clocks clk_core]
+
+# scan_en is a core-clock input of the shift mode, where both pins carry one clock; the functional constraints give
+# it no input delay, so its hold is repaired here into the clk_core flops and, with that pair's hold check restored,
+# into the clk_ring flops, which clock up to 90 ps after the core's mean arrival at SS (-80.5 ps in R29's first
+# final database); its setup is the shift mode's, with nanoseconds to spare, and the functional crossings from
+# clk_core, which end on D pins, stay cut
+set_input_delay {*}[at_mean_arrival clk_core] 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+unset_path_exceptions -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_core] \
+  -to [get_pins -of_objects [all_registers -clock clk_ring -cells] -filter "lib_pin_name == D"]
 set block [ord::get_db_block]
 
 # parasitics of the routed layout
@@ -87,6 +98,22 @@ foreach bterm [$block getBTerms] {
   puts "eco: [$bterm getName] buffered after [[$driver getInst] getName]"
 }
 
+# scan enable input buffer
+# scan_en is timed in shift mode, so it meets a buffer at its pin like the other inputs; placement's buffer_ports
+# leaves it out, because the functional constraints hold it at 0
+set bterm [$block findBTerm scan_en]
+set net [$bterm getNet]
+set buffer [odb::dbInst_create $block $buffer_master scan_en_input_buffer]
+set pin_net [odb::dbNet_create $block scan_en_pin]
+$bterm disconnect
+$bterm connect $pin_net
+[$buffer findITerm A] connect $pin_net
+[$buffer findITerm Y] connect $net
+set port_box [$bterm getBBox]
+$buffer setLocation [$port_box xMin] [expr {[$port_box yMin] + 1000}]
+$buffer setPlacementStatus PLACED
+puts "eco: scan_en buffered at its pin"
+
 # memory clock pins far from their leaf driver
 # in R10 the ends memory in the north-east corner hung on the pixel port's leaf 68 um away, whose flops then saw
 # 68.7 ps of clock slew at TT against 60; the clock-tree stage now gives a memory more than 30 um from its leaf
@@ -134,12 +161,13 @@ foreach pin [get_fanout -from [get_ports -quiet {pix_* trk_* feat_ready ring_in_
 set_clock_uncertainty -hold 16 [dict values $port_clock_pins]
 puts "eco: [dict size $port_clock_pins] port registers get 16 ps of hold uncertainty"
 
-# the repair reads the routed nets' extracted parasitics; a margin of 10% on slew covers the difference between them and
-# sign-off's extraction
+# the repair reads the routed nets' parasitics from the route stage's session, which can be well below sign-off's
+# extraction: in R29's first final database one net of 42 loads read 272 ps there and 334 ps in sign-off against
+# 320, so slew is repaired with a margin of 25%
 # setup is repaired up to 60 ps: the nets that the repair adds have no parasitics in this session, so in the run of
 # commit c0c10ea it read +55.77 ps after its repair where the sign-off read +51.63 ps on the routed result, and the
 # margin is the release's setup target of +55 ps with that 4.1 ps of optimism
-repair_design -slew_margin 10
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin 60
 repair_timing -hold -hold_margin 12
 report_worst_slack -max

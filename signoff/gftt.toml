@@ -81,7 +81,7 @@ reason = "chains are stitched after global placement and ordered by clock arriva
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "each reset pin drives only two-stage synchronizers: the reset synchronizer of its own domain, and for rst_ring_n also the core's sampler that holds off the ring's handshakes while the ring is in reset"
 
 [[crossing]]
