@@ -27,6 +27,8 @@ endef
 
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SDC_FILES = flow/sdc/gftt_func.sdc flow/sdc/gftt_shift.sdc
+# the stages read the functional constraints only
+FLOW_SDC = flow/sdc/gftt_func.sdc
 COMMON = flow/common.tcl $(wildcard flow/corners.tcl)
 
 
@@ -62,37 +64,37 @@ $(PNR_BUILD)/2_pdn.odb: $(HASH_DIR)/pdn.sha
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(PNR_BUILD)/logs/2_pdn.log
 
 $(HASH_DIR)/global.sha: $(PNR_BUILD)/2_pdn.odb FORCE
-	$(call content_stamp,$(PNR_BUILD)/2_pdn.odb flow/place_global.tcl $(SDC_FILES) $(COMMON))
+	$(call content_stamp,$(PNR_BUILD)/2_pdn.odb flow/place_global.tcl $(FLOW_SDC) $(COMMON))
 $(PNR_BUILD)/3_1_global.odb: $(HASH_DIR)/global.sha
 	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(PNR_BUILD)/logs/3_1_global.log
 
 $(HASH_DIR)/place.sha: $(PNR_BUILD)/3_1_global.odb FORCE
-	$(call content_stamp,$(PNR_BUILD)/3_1_global.odb flow/place_detail.tcl flow/scan_stitch.tcl flow/scan_pairs.tcl $(SDC_FILES) $(COMMON))
+	$(call content_stamp,$(PNR_BUILD)/3_1_global.odb flow/place_detail.tcl flow/scan_stitch.tcl flow/scan_pairs.tcl $(FLOW_SDC) $(COMMON))
 $(PNR_BUILD)/3_place.odb: $(HASH_DIR)/place.sha
 	$(OPENROAD) flow/place_detail.tcl 2>&1 | tee $(PNR_BUILD)/logs/3_place.log
 
 $(HASH_DIR)/cts.sha: $(PNR_BUILD)/3_place.odb FORCE
-	$(call content_stamp,$(PNR_BUILD)/3_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_pairs.tcl $(SDC_FILES) $(COMMON))
+	$(call content_stamp,$(PNR_BUILD)/3_place.odb flow/cts.tcl flow/scan_order.tcl flow/scan_pairs.tcl $(FLOW_SDC) $(COMMON))
 $(PNR_BUILD)/4_cts.odb: $(HASH_DIR)/cts.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(PNR_BUILD)/logs/4_cts.log
 
 $(HASH_DIR)/groute.sha: $(PNR_BUILD)/4_cts.odb FORCE
-	$(call content_stamp,$(PNR_BUILD)/4_cts.odb flow/route_global.tcl $(SDC_FILES) $(COMMON))
+	$(call content_stamp,$(PNR_BUILD)/4_cts.odb flow/route_global.tcl $(FLOW_SDC) $(COMMON))
 $(PNR_BUILD)/5_1_global.odb: $(HASH_DIR)/groute.sha
 	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(PNR_BUILD)/logs/5_1_global.log
 
 $(HASH_DIR)/route.sha: $(PNR_BUILD)/5_1_global.odb FORCE
-	$(call content_stamp,$(PNR_BUILD)/5_1_global.odb flow/route_detail.tcl $(SDC_FILES) $(COMMON))
+	$(call content_stamp,$(PNR_BUILD)/5_1_global.odb flow/route_detail.tcl $(FLOW_SDC) $(COMMON))
 $(PNR_BUILD)/5_route.odb: $(HASH_DIR)/route.sha
 	$(OPENROAD) flow/route_detail.tcl 2>&1 | tee $(PNR_BUILD)/logs/5_route.log
 
 $(HASH_DIR)/eco.sha: $(PNR_BUILD)/5_route.odb FORCE
-	$(call content_stamp,$(PNR_BUILD)/5_route.odb flow/eco.tcl $(SDC_FILES) $(COMMON))
+	$(call content_stamp,$(PNR_BUILD)/5_route.odb flow/eco.tcl $(FLOW_SDC) $(COMMON))
 $(PNR_BUILD)/6_eco.odb: $(HASH_DIR)/eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(PNR_BUILD)/logs/6_eco.log
 
 $(HASH_DIR)/finish.sha: $(PNR_BUILD)/6_eco.odb FORCE
-	$(call content_stamp,$(PNR_BUILD)/6_eco.odb flow/finish.tcl $(SDC_FILES) $(COMMON))
+	$(call content_stamp,$(PNR_BUILD)/6_eco.odb flow/finish.tcl $(FLOW_SDC) $(COMMON))
 $(PNR_BUILD)/6_final.odb: $(HASH_DIR)/finish.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(PNR_BUILD)/logs/6_final.log
 

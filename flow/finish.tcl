@@ -52,6 +52,18 @@ foreach inst [$block getInsts] {
 }
 puts "finish: $renamed instances renamed apart from their nets"
 
+# a Verilog netlist joins a port to the net of its own name, so where another net has a port's name, such as
+# scan_en behind the buffer that the ECO stage puts at the pin, that net takes a suffix and the port's net the name
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  set other [$block findNet $name]
+  if {$net eq "NULL" || $other eq "NULL" || $other eq $net} continue
+  $other rename ${name}_internal
+  puts "finish: net [$net getName] on port $name renamed to $name, and the net of that name to ${name}_internal"
+  $net rename $name
+}
+
 # fill
 # fillers only, since decap cells placed after routing can break the spacing to the wires; every threshold
 # flavour gets its own, because a gap takes the flavour of the cells beside it

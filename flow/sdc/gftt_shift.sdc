@@ -64,3 +64,10 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 # period as its bound, while the chain hop, which ends on an SI pin, keeps its hold check and the 150 ps margin above
 set core_data_pins [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "lib_pin_name == D"]
 set_false_path -hold -from [get_clocks clk_ring] -to $core_data_pins
+
+# functional crossings from the core clock
+# need, acknowledge, the clear acknowledges and the status levels end on the D pins of the ring's synchronizer flops,
+# which capture SI while scan_en is high in the same way; the ring tree clocks about 86 ps after the core's, so
+# their hold check is cut, as in the other direction
+set ring_data_pins [get_pins -of_objects [all_registers -clock clk_ring -cells] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks clk_core] -to $ring_data_pins
