@@ -303,3 +303,24 @@ outline fixed at RTL freeze is recorded in ``frozen_outline.rst``.
      - router: 123
      - 143 removed, 0 moved; SIGNOFF FAIL on ``record`` alone (29 passed)
      - r28_margin_eco.rst
+   * - R29
+     - 7796494
+     - release 1.3's full run to GDS and sign-off
+     - +37.2 (sign-off)
+     - 0
+     - -80.5 (sign-off, SS, ``shift``, ``scan_en``)
+     - none
+     - none
+     - 53,392 after synthesis; SIGNOFF FAIL on crossings, slack, electrical,
+       record
+     - r29_release_1_3_first.rst
+   * - R30
+     - 6415459, 7d1df87
+     - R29's ECO stage again, finish, sign-off with ``--record``
+     - +48.2 (sign-off)
+     - 0
+     - +10.94 (sign-off, FF)
+     - none
+     - none
+     - 57,246 cells, 7,942.98 um2; SIGNOFF PASS, 28 passed
+     - r30_release_1_3.rst
