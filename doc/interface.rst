@@ -517,5 +517,8 @@ Colliding requests
        ``ring_in_ready`` and ``ring_out_valid`` are low.
    * - both resets
      - Every register takes its reset value, and the first frame after the
-       core reset runs with the reset configuration. The order in which the
-       resets end is free.
+       core reset runs with the reset configuration, whatever transfer was
+       open or whatever the power-up state held. This holds when both pins
+       are low together for at least two ``clk_core`` cycles, as when both
+       fall in the same cycle and each is held for its minimum. The order in
+       which the resets end is free.
