@@ -11,14 +11,15 @@ is signed off at 850 MHz at SS (0.63 V, 100 C). The function is given in the
 specification, and the ports, registers and transfers in the interface
 description.
 
-The figures below are those of release 1.1, measured on the final database of
-run R23. Run R24 rebuilt that database on the present machine with the same DEF
-(SHA-256 ``059e8e20a5e49baf...``) and signed it off with the same figures, and
-the sign-off figures quoted here are R24's. A figure or table that names an
-earlier run was not measured again on release 1.1. Release 1.2 (see Candidate
-margin (release 1.2)) is built as an ECO on release 1.1's database and is not
-signed off at the time of writing, so no figure in this document is release
-1.2's.
+The figures below are those of release 1.3, measured on the final database of
+run R30. Release 1.3 is the RTL of release 1.1 with the MARGIN register (see
+Candidate margin), the core's hold-off of the ring's handshakes while it samples
+``rst_ring_n`` low (see Resets) and ``scan_en`` timed as an input of the shift
+mode (see Test), laid out in a full run of the flow. The outline, pins,
+floorplan and locked limits are those of release 1.1. A figure or table that
+names an earlier run was not measured again on release 1.3. Release 1.2 added
+MARGIN as an ECO on release 1.1's database. It was never signed off and is not
+shipped.
 
 Outline and placement
 ---------------------
@@ -43,7 +44,7 @@ the outline of the frozen netlist at 52% utilization.
      - 2.16 on every side
      -
 
-The die area is 44,085.9 um2 in R24, against a limit of 44,086 um2 in the
+The die area is 44,085.9 um2 in R30, against a limit of 44,086 um2 in the
 specification. The block is a strip four times as tall as wide and is placed
 between the frame-buffer reader to the west and the tracker to the east, with
 the configuration ring and the test pins to the south.
@@ -57,11 +58,10 @@ chip's tracks when the chip uses the platform's track definitions.
 The block needs no halo from the chip. Its margin holds no cell, and the
 abstract obstructs every layer from M1 to M9 over the full width from y = 0
 to y = 411.233 um, so the chip routes nothing across the block. The strip
-from y = 411.233 um to the north die edge is not obstructed. R16's DEF has no
-shape in it, and no wire of R24's DEF has its centre line above
-y = 411.233 um. The chip must leave room for its wires to reach each pin
-span at the die edge, on M4 at the west and east edges and on M5 at the
-south edge.
+from y = 411.233 um to the north die edge is not obstructed. No wire of R30's
+DEF has its centre line above y = 411.233 um. The chip must leave room for
+its wires to reach each pin span at the die edge, on M4 at the west and east
+edges and on M5 at the south edge.
 
 The keep-outs inside the block are held in the database and need nothing from
 the chip. Every memory has a soft placement blockage 4.32 um wide along its pin
@@ -73,10 +73,10 @@ Pins
 
 Pins are 0.024 um wide and reach 0.084 um into the die from its edge. They are
 placed by group, at least three tracks apart. The spans below are the pin
-centres in R24's DEF, the same as in R16. The floorplan reserves a 5 um gap at
-the west edge (y = 407.21 to 410.21 um), a 15 um gap at the east edge
-(y = 169.76 to 182.76 um) and the span between the keep-outs of the two memory
-columns at the south edge (x = 23.20 to 79.84 um).
+centres in R30's DEF, the same as in release 1.1. The floorplan reserves a
+5 um gap at the west edge (y = 407.21 to 410.21 um), a 15 um gap at the east
+edge (y = 169.76 to 182.76 um) and the span between the keep-outs of the two
+memory columns at the south edge (x = 23.20 to 79.84 um).
 
 .. list-table::
    :header-rows: 1
@@ -230,28 +230,28 @@ form the supply pins. They run from y = 2.151 to 411.219 um.
      - value
      - run
    * - workload power at TT, four-camera workload
-     - 77.10 mW
-     - R23, R24
+     - 77.16 mW
+     - R30
    * - static IR drop, ``VDD``
      - 0.80% (5.6 mV)
-     - R24
+     - R30
    * - static IR drop, ``VSS``
-     - 0.80% (5.61 mV)
-     - R24
+     - 0.80% (5.62 mV)
+     - R30
 
-R23 recorded the same drop of 0.80% on each rail. The worst drop on both nets
-lies at ``u_accept.u_ends_ram``, at the north end of the east memory column.
-The chip's budget is 2% of the supply on each rail, and the block takes 0.80 of
-those 2 points, which is 40% of the budget. The remaining 1.2% (about 8.4 mV at
-0.7 V) is left for the chip's grid down to the M9 straps.
+The worst drop on both nets lies at ``u_accept.u_ends_ram``, at the north end
+of the east memory column. The chip's budget is 2% of the supply on each rail,
+and the block takes 0.80 of those 2 points, which is 40% of the budget. The
+remaining 1.2% (about 8.4 mV at 0.7 V) is left for the chip's grid down to the
+M9 straps.
 
 Both figures rest on estimates of the memories' power. The sign-off takes
 each memory's power from its Liberty view and adds the specification's
 estimate of 2 mW for each memory and 4 mW for the 2048 x 39 memory
-(``u_accept.u_list_ram``), 28 mW in all. In R23 and R24, 59.57 mW of the
-77.10 mW is memory power and 6.28 mW is clock power. The Liberty share was
+(``u_accept.u_list_ram``), 28 mW in all. In R30, 59.56 mW of the
+77.16 mW is memory power and 6.31 mW is clock power. The Liberty share was
 given for R16 only, 2.42 mW for each memory (31.5 mW for the 13), and is not
-reported separately for release 1.1.
+reported separately for release 1.3.
 
 Clocks
 ------
@@ -283,8 +283,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the arrival of the rising clock edge at the register clock
-pins, measured from the clock pin with the extracted parasitics of R23
-(release 1.1). Each
+pins, measured from the clock pin with the extracted parasitics of R30. Each
 pin's arrival is taken midway between its early and late arrival, which
 removes the symmetric 5% derate of the constraints. The spread is the
 latest arrival less the earliest.
@@ -301,42 +300,42 @@ latest arrival less the earliest.
      - spread, ps
    * - ``clk_core``
      - SS
-     - 8,592
-     - 500.8
-     - 475.7
-     - 527.4
-     - 51.7
+     - 8,643
+     - 492.3
+     - 466.5
+     - 513.3
+     - 46.7
    * - ``clk_core``
      - FF
-     - 8,592
-     - 318.9
-     - 299.0
-     - 345.1
-     - 46.1
+     - 8,643
+     - 311.5
+     - 296.9
+     - 330.3
+     - 33.5
    * - ``clk_ring``
      - SS
-     - 228
-     - 482.9
-     - 472.3
-     - 490.7
-     - 18.4
+     - 252
+     - 501.6
+     - 487.9
+     - 515.2
+     - 27.4
    * - ``clk_ring``
      - FF
-     - 228
-     - 293.4
-     - 283.9
-     - 299.4
-     - 15.4
+     - 252
+     - 303.0
+     - 290.0
+     - 314.6
+     - 24.6
 
 The 13 memory clock pins hang on the ``clk_core`` tree and arrive from
-508.7 to 558.5 ps at SS (mean 527.6 ps) and from 326.1 to 374.2 ps at FF
-(mean 342.7 ps), on average 27 and 24 ps after the flops, since each hangs
+490.0 to 533.9 ps at SS (mean 514.8 ps) and from 310.9 to 349.4 ps at FF
+(mean 330.9 ps), on average 22 and 19 ps after the flops, since each hangs
 on a buffer of its own beside a leaf driver.
 
 The skew limit of the core domain is 80 ps and applies to the midway
 arrivals above. With the derate left in, the late arrivals of ``clk_core`` at
-SS spread over 56.8 ps (506.5 to 563.3 ps) and the early arrivals over
-46.6 ps. These are not skew figures, because the derate stretches every path
+SS spread over 51.6 ps (496.4 to 548.1 ps) and the early arrivals over
+41.8 ps. These are not skew figures, because the derate stretches every path
 of the tree by the same 5%.
 
 The figures come from ``flow/report_clocks.tcl``, one corner a session,
@@ -349,14 +348,14 @@ take slow delays::
 
 and the same with ``FF``. The script stops with an error when a clock reaches
 no register. Its ``clk_core`` and ``clk_ring`` figures equal those of the
-block's own skew check in R23 at both corners, which takes the same midway
+block's own skew check in R30 at both corners, which takes the same midway
 arrival of every flop. That check limits the spread of ``clk_core`` only.
 
 What the chip delivers
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The block was timed with each clock pin driven by a ``BUFx4_ASAP7_75t_L``,
-as every other input. With the block's own load behind each pin in R23, this
+as every other input. With the block's own load behind each pin in R30, this
 gives the transitions below. The chip must deliver a transition no slower than
 these at each clock pin, or time the block again with its own driver.
 
@@ -370,27 +369,27 @@ these at each clock pin, or time the block again with its own driver.
      - fall, ps
    * - ``clk_core``
      - SS
-     - 1.16 to 1.46
-     - 13.3
+     - 1.20 to 1.51
+     - 13.4
      - 14.3
    * - ``clk_core``
      - FF
-     - 1.39 to 1.69
+     - 1.44 to 1.74
      - 7.3
      - 7.3
    * - ``clk_ring``
      - SS
-     - 9.23 to 9.37
-     - 39.3
-     - 34.7
+     - 9.40 to 9.54
+     - 40.0
+     - 35.3
    * - ``clk_ring``
      - FF
-     - 9.31 to 9.45
-     - 16.7
-     - 16.1
+     - 9.48 to 9.62
+     - 16.9
+     - 16.3
 
-The ``clk_ring`` pin carries 8.85 fF of wire, because the first of the
-buffers ahead of its tree stands 94 um north of the pin.
+The ``clk_ring`` pin carries 9.01 fF of wire, because the first of the
+buffers ahead of its tree stands 94.5 um north of the pin.
 
 Port budgets are counted from the mean arrival at the block's registers (see
 Port timing), so the chip balances its own registers on each port against
@@ -481,7 +480,7 @@ A core reset leaves the ring outputs running, and a ring reset leaves the
 Test
 ----
 
-Every flop is a scan flop. The 8,820 flops form eight chains, stitched by
+Every flop is a scan flop. The 8,895 flops form eight chains, stitched by
 location after placement and ordered again by clock arrival once the clock
 tree is built, and chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
 
@@ -493,14 +492,17 @@ tree is built, and chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``.
      - flops
      - order
    * - 0 to 3
-     - 1,103
+     - 1,112
      - ``clk_core`` flops
    * - 4
-     - 1,102
-     - the 228 ``clk_ring`` flops first, in clock arrival order, then 874
+     - 1,112
+     - the 252 ``clk_ring`` flops first, in clock arrival order, then 860
        ``clk_core`` flops
-   * - 5 to 7
-     - 1,102
+   * - 5 and 6
+     - 1,112
+     - ``clk_core`` flops
+   * - 7
+     - 1,111
      - ``clk_core`` flops
 
 The order of every chain, flop by flop, is written to ``scan_chains.txt`` in
@@ -511,7 +513,7 @@ two stages of every synchronizer are adjacent in their chain, the first
 directly before the second, so no chain ends on a first stage.
 
 The chains shift at 100 MHz, with both clock pins on the tester clock (see
-Clocks). A full load takes 1,103 shift cycles. In the shift constraints every
+Clocks). A full load takes 1,112 shift cycles. In the shift constraints every
 port is timed with 3.0 ns outside the block against its domain's clock.
 
 ``scan_en`` selects the scan input of every flop and is the test enable of
@@ -523,7 +525,7 @@ low outside shift.
 
 In the shift constraints ``scan_en`` is timed like the other inputs, 3.0 ns
 outside the block against ``clk_core``, up to the SE pins of the scan flops,
-the SE pins of the 17 clock gates and the scan-out gates. Nothing holds it
+the SE pins of the 16 clock gates and the scan-out gates. Nothing holds it
 or its loads at 1. OpenSTA times no path into a pin under case analysis,
 and the scan flop's checks on D do not depend on SE, so a case analysis
 would only hide the scan enable paths. With SE held at 1, the condition of
@@ -533,22 +535,63 @@ registers behind the gates would go untimed. A chip that times shift in
 OpenSTA with the kit's Liberty must not hold ``scan_en`` or its loads at 1
 for the same reason.
 
+In R30 the sign-off and ``flow/scan_enable_timing.tcl``
+(``make scan-enable-timing``), which times each of the 8,919 loads of
+``scan_en`` and fails when one is untimed, give the same ``scan_en`` slacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - corner
+     - slack, ps
+     - worst load
+   * - SS
+     - setup +3,635.21
+     - SE pin of a ``u_score.u_radicand_tree`` flop
+   * - FF
+     - setup +3,870.33
+     - ``scan_out[0]``
+   * - SS
+     - hold +69.06
+     - SE pin of ``u_ring_node.slot_data[0][7]`` (``clk_ring``)
+   * - TT
+     - hold +42.71
+     - SE pin of ``u_ring_node.slot_data[0][7]``
+   * - FF
+     - hold +31.04
+     - SE pin of ``u_ring_node.slot_data[0][7]``
+
+The hold of ``scan_en`` into the ``clk_ring`` flops is timed against
+``clk_core`` with the 10 ps hold uncertainty of the constraints, and without
+the 150 ps of skew allowed between the clock pins (see Clocks). A ``clk_ring``
+edge that reaches its pin later than the ``clk_core`` edge takes the
+difference off this slack. Where ``clk_ring`` can lag by more than 31 ps, the
+tester must hold ``scan_en`` after each clock edge for at least the lag less
+31 ps, in place of the minimum input delay of 0 in the shift constraints.
+
+The other worst slacks of the shift mode in R30's sign-off are hold +33.45 ps
+at SS and +10.94 ps at FF, on the same register paths as in the functional
+mode (see Left to the chip).
+
 The scan flop has an inverted output only, and each flop passes it to the
 next scan input, so a bit is inverted at every flop along a chain. A bit
-leaves chains 0 to 3 (1,103 flops) inverted against the value shifted in, and
-chains 4 to 7 (1,102 flops) with its own value.
+leaves chains 0 to 6 (1,112 flops) with its own value, and chain 7
+(1,111 flops) inverted against the value shifted in.
 
 Views
 -----
 
-``make views`` collects the hand-off views of the final database into
-``build/handoff`` (``HANDOFF``) and rebuilds nothing. By default it takes
-release 1.2's database, and ``make views VIEWS_PNR=build/pnr
-VIEWS_SIGNOFF=gftt`` gives release 1.1's. The source constraints
-of both modes need a helper of the sign-off tool to set their port budgets,
-so the SDC of each mode is written out of a session of its own on the final
-database, and it stands alone. Each mode has one SDC for each corner, written
-with that corner's Liberty and parasitics.
+``make views`` collects the hand-off views of the final database in
+``build/pnr`` (``VIEWS_PNR``) into ``build/handoff`` (``HANDOFF``), with the
+verdict of the sign-off run ``gftt`` (``VIEWS_SIGNOFF``), and rebuilds nothing.
+The source constraints of both modes need a helper of the sign-off tool to set
+their port budgets, so the SDC of each mode is written out of a session of its
+own on the final database, and it stands alone. The session reads the mode's
+source SDC unchanged. The shift SDC holds neither ``scan_en`` nor its loads at
+1 (see Test), so the registers behind the clock gates see the tester clock in
+the written SDC as well. Each mode has one SDC for each corner, written with
+that corner's Liberty and parasitics.
 
 A stand-alone SDC counts the port budgets from the register that was nearest
 the mean clock arrival in the writing session (``-reference_pin``). The
@@ -557,7 +600,7 @@ another register at each corner. A budget counted from another register than
 the sign-off's changes the port figures, because the two registers reach the
 capture register through different parts of the tree (in R17 by up to
 2.8 ps at FF with the register picked at SS). Each SDC names the sign-off's
-register of its corner. R24's sign-off picked the registers below, the same
+register of its corner. R30's sign-off picked the registers below, the same
 in both modes.
 
 .. list-table::
@@ -568,14 +611,14 @@ in both modes.
      - ``clk_core``
      - ``clk_ring``
    * - SS
-     - ``u_accept.u_disc.half_width[27][0]``
-     - ``u_config_regs.distance[4]``
+     - ``u_score.total_delay[310]``
+     - ``u_config_cdc.u_ring.transfer_set[14]``
    * - TT
-     - ``u_heap.current_cell[0]``
-     - ``u_config_cdc.u_ring.transfer_set[51]``
+     - ``u_tensor.u_product_c.u_level.g_level.g_more.u_next.g_level.g_more.u_next.g_level.g_more.u_next.g_level.g_more.u_next.g_level.g_more.u_next.sum[34]``
+     - ``u_ring_node.slot_data[0][5]``
    * - FF
-     - ``u_line_buffer.g_row[3].ahead[122]``
-     - ``u_config_cdc.u_ring.transfer_set[51]``
+     - ``u_line_buffer.g_row[1].ahead[119]``
+     - ``u_config_cdc.u_ring.transfer_set[40]``
 
 Each SDC is read back into OpenSTA with the final netlist, the approved
 Liberty and the SPEF of its corner and the memory Liberty, one corner a
@@ -591,11 +634,10 @@ have, and on any of the following:
 * a register that sees no rising clock edge, or a clock that reaches another
   number of flops than in the sign-off.
 
-The table gives the read-back of R23. Its 1,342 port checks differed from
-the sign-off's by at most 0.001 ps. R23 recorded the total only, and the
-count of each mode and corner is that of R24's sign-off reports, which add
-up to the same 1,342. The full table, port by port, is written to
-``compare.txt`` in ``VIEWS_BUILD``.
+The table gives the read-back of R30. Every register sees a rising clock
+edge, each clock reaches the same flops as in the sign-off, and the 1,364 port
+checks differ from the sign-off's by at most 0.001 ps. The full table, port by
+port, is written to ``compare.txt`` in ``VIEWS_BUILD``.
 
 .. list-table::
    :header-rows: 1
@@ -606,27 +648,20 @@ up to the same 1,342. The full table, port by port, is written to
      - ``clk_ring`` flops
      - unclocked registers
      - port figures
-     - largest difference, ps
    * - func
      - SS, TT, FF
-     - 8,592
-     - 228
+     - 8,643
+     - 252
      - 0
-     - 214, 214, 219
-     - 0.001
+     - 218, 218, 219
    * - shift
      - SS, TT, FF
-     - 8,592
-     - 228
+     - 8,643
+     - 252
      - 0
-     - 230, 230, 235
-     - 0.001
+     - 236, 236, 237
 
-R17's shift SDC, read back in the same way, reaches 3,666 ``clk_core`` flops,
-leaves 4,926 registers without a rising clock edge and gives ``pix_eol``
-a hold slack of +20.55 ps at SS against the sign-off's +31.72 ps.
-
-Some ports have no figure in R24's sign-off reports, so none to compare.
+Some ports have no figure in R30's sign-off reports, so none to compare.
 
 .. list-table::
    :header-rows: 1
@@ -636,16 +671,13 @@ Some ports have no figure in R24's sign-off reports, so none to compare.
      - reason
    * - ``clk_core``, ``clk_ring``
      - clock pins
-   * - ``scan_en``
-     - no input delay, so no path starts there
+   * - ``scan_en`` (functional mode)
+     - held at 0, so no path starts there
    * - ``scan_out`` (functional mode)
      - held at 0 through the scan-out gates
-   * - ``ring_in_data[3]`` at SS and TT
-     - every slot register that it reaches has a worse setup path from
-       ``ring_in_valid`` and a worse hold path from its own output
-   * - ``trk_data[12]``, ``[26]``, ``[29]``, and ``[0]``, ``[10]``,
-       ``[14]`` and ``[30]`` at SS and TT
-     - every ``u_accept.trk_word_*`` register that they reach has a worse
+   * - ``trk_data[9]`` and ``[24]``, and ``trk_cam[1]`` at SS and TT, in
+       both modes
+     - the ``u_accept.trk_word_*`` register that each reaches has a worse
        path from ``trk_valid``
 
 .. list-table::
@@ -691,9 +723,7 @@ The table gives the worst constraint of each port group against the rising
 edge at the clock pin. Clock-to-output is given for the fastest and the
 slowest pin at 4 fF. It is printed by
 ``python3 flow/port_timing.py gftt_SS.lib gftt_FF.lib --sdc gftt_func_SS.sdc``
-in the hand-off folder. All times are in ps. The table is R16's and was not
-measured again on the Liberty views of release 1.1, so the chip must take
-release 1.1's figures from those views with the same command.
+in the hand-off folder. All times are in ps, from the Liberty views of R30.
 
 .. list-table::
    :header-rows: 1
@@ -710,55 +740,55 @@ release 1.1's figures from those views with the same command.
      - budget
    * - ``pix_*``
      - ``clk_core``
-     - 33.5
-     - 396.8
-     - 769.2 to 772.8
-     - -0.4
-     - 247.0
-     - 473.7 to 483.3
+     - 34.8
+     - 376.1
+     - 805.9 to 808.7
+     - -1.8
+     - 243.4
+     - 484.7 to 489.2
      - 470
    * - ``trk_*``
      - ``clk_core``
-     - -161.9
-     - 356.0
-     - 675.8 to 684.6
-     - -142.7
-     - 249.2
-     - 411.0 to 411.5
+     - -164.5
+     - 333.9
+     - 670.1 to 677.2
+     - -140.6
+     - 235.7
+     - 400.8 to 401.2
      - 590
    * - ``feat_*``
      - ``clk_core``
-     - -128.3
-     - 346.0
-     - 631.9 to 745.7
-     - -120.2
-     - 248.6
-     - 384.7 to 443.8
+     - -88.3
+     - 312.7
+     - 626.2 to 710.2
+     - -96.3
+     - 224.8
+     - 379.8 to 420.0
      - 590
    * - ``ring_*``
      - ``clk_ring``
-     - 666.9
-     - 35.5
-     - 303.3 to 386.5
-     - 324.8
-     - 52.3
-     - 189.3 to 235.8
+     - 162.7
+     - 355.1
+     - 636.7 to 717.8
+     - 41.2
+     - 232.8
+     - 374.1 to 415.0
      - 2,500
    * - ``scan_*``
      - ``clk_core``, ``clk_ring``
-     - 8.9
-     - 346.0
+     - -239.9
+     - 362.0
      -
-     - -25.7
-     - 249.8
+     - -191.3
+     - 235.2
      -
      - 590
    * - ``rst_*``
      - ``clk_core``, ``clk_ring``
-     - -110.7
+     - -372.4
      -
      -
-     - -82.7
+     - -237.8
      -
      -
      - 1,176 (max delay)
@@ -776,8 +806,8 @@ Port timing
 -----------
 
 Port delays are the time taken outside the block in functional mode, counted
-from the mean arrival of the port's clock at the block's registers (500.8 ps
-for ``clk_core`` and 482.9 ps for ``clk_ring`` at SS in R24). The minimum
+from the mean arrival of the port's clock at the block's registers (492.3 ps
+for ``clk_core`` and 501.6 ps for ``clk_ring`` at SS in R30). The minimum
 delay of every port is 0. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and
 every output drives 4 fF.
 
@@ -816,21 +846,23 @@ every output drives 4 fF.
      - 10 ns
 
 Every input pin meets a flop with at most a small gate before it, and every
-output pin is driven by a flop. The ``clk_core`` port registers lie within 12.2
-ps of the mean arrival at SS in R23 and R24 (10.6 ps at FF), against the
-specification's limit of 50 ps. The farthest at SS is ``u_heap.head_y[9][4]``,
-at 488.7 ps. The ``clk_ring`` port registers lie within 10.6 ps at SS in R24.
-In shift mode, where the scan ports add registers, the ``clk_core`` port
-registers lie within 15.1 ps at SS in R24.
+output pin is driven by a flop. The ``clk_core`` port registers lie within
+19.5 ps of the mean arrival at SS in R30 (9.6 ps at FF), against the
+specification's limit of 50 ps. The farthest at SS is
+``u_heap.heap_set[1][88]``, the first flop of chain 2, at 472.8 ps. The
+``clk_ring`` port registers lie within 13.7 ps at SS. In shift mode
+``scan_en`` makes every flop a port register, and the ``clk_core`` flops lie
+within 25.8 ps of the mean at SS.
 
-Candidate margin (release 1.2)
-------------------------------
+Candidate margin
+----------------
 
-From release 1.2 the register MARGIN sets a margin ``M`` in pixels, which
-keeps candidates away from the frame edges. With the border
-``E = max(3, M)``, a candidate lies at ``E <= x <= W - 1 - E`` and
-``E <= y <= H - 1 - E`` (the specification, Candidates). Releases 1.0 and 1.1
-behave as ``M = 0``, so ``E`` is 3.
+The register MARGIN sets a margin ``M`` in pixels, which keeps candidates
+away from the frame edges. With the border ``E = max(3, M)``, a candidate lies
+at ``E <= x <= W - 1 - E`` and ``E <= y <= H - 1 - E`` (the specification,
+Candidates). MARGIN is part of the shipped design from release 1.3. It was
+specified for release 1.2, which is not shipped. Releases 1.0 and 1.1 behave
+as ``M = 0``, so ``E`` is 3.
 
 .. list-table::
    :header-rows: 1
@@ -860,12 +892,13 @@ firmware should set ``M`` to at least half the tracker's patch size. No place
 in the heap or the feature budget then goes to a feature that the tracker
 cannot follow.
 
-Release 1.1 ignores writes to register 11, and release 1.2 applies them at
-the next commit. Software written for release 1.1 must therefore leave
-register 11 at 0x00 or write at most 3, because every ``M`` up to 3 gives
-exactly the candidates of ``M = 0``. The size check does not read MARGIN, so
-a margin with ``2E >= W`` or ``2E >= H`` is not refused. It leaves no
-candidate position, and every frame then sends only the empty-frame word.
+Releases 1.0 and 1.1 ignore writes to register 11, and release 1.3 applies
+them at the next commit. Software written for release 1.0 or 1.1 must
+therefore leave register 11 at 0x00 or write at most 3, because every ``M``
+up to 3 gives exactly the candidates of ``M = 0``. The size check does not
+read MARGIN, so a margin with ``2E >= W`` or ``2E >= H`` is not refused. It
+leaves no candidate position, and every frame then sends only the empty-frame
+word.
 
 Left to the chip
 ----------------
@@ -875,12 +908,14 @@ The following were not checked at block level and are the chip's to check.
 * The memories. Their timing views are typical only, which the constraints
   derate by 10% in place of the 5% used for the standard cells, and their
   power is the estimate given under Power. The kit has no layout for them,
-  and R24's DRC and LVS took the five memory cells as black boxes by their
+  and R30's DRC and LVS took the five memory cells as black boxes by their
   LEF pins. Timing with the real memory views, the IR drop with their real
   power, and DRC and LVS with their layouts are the chip's.
 * The skew between ``clk_core`` and ``clk_ring`` at the block's pins during
   shift, which must stay within 150 ps (see Clocks). The one hop from a
   ``clk_ring`` flop to a ``clk_core`` flop was repaired against this skew.
+  The hold of ``scan_en`` into the ``clk_ring`` flops was not, and it leaves
+  31 ps at FF for a late ``clk_ring`` (see Test).
 * Extraction at other RC corners. The platform has one set of extraction
   rules, so the SPEF of every corner holds the same values, and the block was
   timed at SS, TT and FF with those parasitics only.
@@ -894,26 +929,28 @@ The following were not checked at block level and are the chip's to check.
   the final database.
 * The router's checker, run afresh over the final database of R15, reported
   markers on lines that moved with its gcell step. It was not run on
-  release 1.1's database, whose detailed route ended with no marker in R23
-  and whose routing check and DRC of the GDS pass in R24.
-* The small margins. Hold at FF is +10.31 ps in R23 and R24, on the path
-  from ``u_heap.heap_set[1][190]`` into the heap memory
-  (``u_heap.u_heap_ram``), whose timing view is typical only. Hold at SS is
-  +13.4 ps, on the port path from ``pix_eol`` into
-  ``u_pixel_input.in_eol`` with the minimum port delay of 0. Setup at SS is
-  +52.25 ps, set by the enable of the band 7 clock gate copy of
-  ``u_accept``, below release 1.1's own target of +55 ps. The
-  ``clk_core`` skew (51.7 ps against 80 ps) and the port registers (12.2 ps
-  against 50 ps) are well inside their limits.
+  release 1.3's database, whose detailed route and ECO route ended with no
+  violation and whose routing check and DRC of the GDS pass in R30.
+* The small margins. Hold at FF is +10.94 ps in R30, in both modes, on the
+  path from ``u_tensor.tensor_x[8]`` through one inverter into
+  ``u_score.tag[8]``. Hold at SS is +33.45 ps, on the chain hop from
+  ``u_suppress.in_score[15]`` into the scan input of ``u_score.tag[330]``.
+  Setup at SS is +48.16 ps, below release 1.1's own target of +55 ps, on the
+  path from ``u_accept.u_disc.rows_offset[1][0]`` through 27 cells into
+  ``u_accept.u_disc.spans_high[3][2]``, which starts on the band 4 clock gate
+  copy of ``u_accept`` and ends on the band 5 copy. The ``clk_core`` skew
+  (46.7 ps against 80 ps) and the port registers (19.5 ps against 50 ps) are
+  well inside their limits.
 * The core reset length. The read strobe of the line buffer
   (``u_line_buffer.ram_read``) has a reset whose removal no test within the
   specification detects. A proof shows the block unchanged without it for
   every core reset of at least two cycles, and not for resets of one cycle,
-  so the chip must keep the four-cycle minimum.
+  so the chip must keep the four-cycle minimum. This mutant is the one that
+  survives the sign-off's mutants check in R30 (19 of 20 control mutants
+  caught).
 
 Sign-off status
 ---------------
 
-Release 1.1 passed sign-off in R23, in a record run and in a run with the
-release bars, and again in R24 on the rebuilt database. The sign-off status
-of the block is recorded in the README.
+Release 1.3 passed sign-off in R30, in a record run (28 checks passed, none
+failed). The sign-off status of the block is recorded in the README.
