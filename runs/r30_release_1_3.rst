@@ -45,6 +45,14 @@ and the databases touched, without rerunning a stage.
    * - sign-off with ``--record``
      - 21:44
      - ``SIGNOFF PASS``, 28 passed
+   * - sign-off with ``--release``
+     - 22:14
+     - ``SIGNOFF PASS``, 29 passed
+   * - ``make views``
+     - 21:59
+     - the hand-off folder and its manifest; 1,364 port checks read back
+       within 0.001 ps (PASS); the manifest names commit 4d53ce7 with an
+       uncommitted edit of ``doc/integration.rst``
 
 Verdicts
 --------
@@ -52,6 +60,7 @@ Verdicts
 ::
 
     SIGNOFF PASS gftt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gftt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The locked testbench with its ten runs on the same RTL
 (``-D design=tests/bench/design_locked.json --only design,bench``) passed,

@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.3 is signed off: `SIGNOFF PASS gftt: 28 passed` with `--record` in run R30 on commit 6415459's stages with the constraints and finish stage of commit 7d1df87 ([runs/r30_release_1_3.rst](runs/r30_release_1_3.rst)), and the figures below come from that run, recorded in `runs/signoff.csv` at commit c42b6b0. Release 1.3 holds:
+Release 1.3 is signed off in run R30 on commit 6415459's stages with the constraints and finish stage of commit 7d1df87 ([runs/r30_release_1_3.rst](runs/r30_release_1_3.rst)): `SIGNOFF PASS gftt: 28 passed` with `--record` and `SIGNOFF PASS gftt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` with the release bars, with `signoff/pending` empty. The figures below come from that run, recorded in `runs/signoff.csv` at commit c42b6b0, and `make views` collected the hand-off views, whose SDCs read back within 0.001 ps of the sign-off's 1,364 port figures. Release 1.3 holds:
 
 - register 11, MARGIN, which moves the candidate border inward to `max(3, M)`, specified for release 1.2 and now laid out in a full run of the flow;
 - the mend of both resets at their minimum: the core samples `rst_ring_n` on its own clock and takes no request or clear from the ring while it reads the pin low, so both resets give the reset configuration whenever the two pins are low together for at least two `clk_core` cycles (specification, Resets);
@@ -47,9 +47,10 @@ Closed: specification, reference model and review tables; RTL and bench (the loc
 
 Open and known weaknesses:
 
-- The run with the release bars (`--release`) and the hand-off views of R30 are reported in [runs/r30_release_1_3.rst](runs/r30_release_1_3.rst); no clean-clone rebuild of release 1.3 was made. R30 is the build of the working checkout, whose stages ran from committed files of 6415459 (ECO stage rerun from the routed database) and whose finish stage ran again at 7d1df87's content; the stamps of the stages were rewritten by hand when the shift SDC left them, without rerunning a stage.
+- No clean-clone rebuild of release 1.3 was made. R30 is the build of the working checkout, whose stages ran from committed files of 6415459 (ECO stage rerun from the routed database) and whose finish stage ran again at 7d1df87's content; the stamps of the stages were rewritten by hand when the shift SDC left them, without rerunning a stage.
 - Setup at SS in `func` is +48.2 ps against release 1.1's own target of +55 ps (R23 had +52.25 ps). The path runs from `u_accept.u_disc.rows_offset[1][0]` through a 42-load net to `u_accept.u_disc.spans_high[3][2]`. No attempt at this path was made in release 1.3.
 - Hold at FF is +10.94 ps, 0.94 ps above the +10 ps target.
+- `scan_en`'s hold into the `clk_ring` flops' SE pins is +31.04 ps at FF (+69.06 ps at SS) with the 10 ps uncertainty of the constraints. The shift constraints apply the 150 ps of clock-pin skew that the integration notes allow only to the ring-to-core chain hop, so a `clk_ring` edge more than about 31 ps later than `clk_core` takes this slack below 0; the integration notes (Test) ask the tester to hold `scan_en` for the lag less 31 ps. It was not repaired against the full skew in this release.
 - The memories have typical-only timing views (derated 10%) and estimated power, so the figures that rest on them are estimates. The Liberty views of the block carry the functional constraints only.
 - The mutants check passes with one survivor, the core reset taken away from `u_line_buffer.ram_read`; `make check-reset-proof` proves it changes no signal while resets last two cycles or more.
 - The reset-overlap test's frame does not tell thresholds below about 2,000 from the reset value, because the budget ends the walk first.
