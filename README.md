@@ -45,6 +45,8 @@ Release 1.3 against release 1.1's own targets, which are not the specification's
 
 Closed: specification, reference model and review tables; RTL and bench (the locked testbench with the two margin runs patched in, 12 runs, coverage and mutants, and the locked testbench's ten runs unchanged on the same RTL); the reset-overlap test (`make check-reset-overlap`: 38 of 38 runs pass, and 18 of 38 fail on the RTL before the mend) and the four-state start-up with both pins at their minimum; every stage from synthesis to GDS; the project's own checks on the final database (cell list, floorplan and chain rules, skew, Vt share, scan shift, four-state start-up, reset proof, reset overlap, `scan_en` timing), all passing in R30.
 
+The test command `.ci/run` passed (14 steps, 0 failed, 30 min beside the release run) in a clean clone of commit c42b6b0 with an empty home folder.
+
 Open and known weaknesses:
 
 - No clean-clone rebuild of release 1.3 was made. R30 is the build of the working checkout, whose stages ran from committed files of 6415459 (ECO stage rerun from the routed database) and whose finish stage ran again at 7d1df87's content; the stamps of the stages were rewritten by hand when the shift SDC left them, without rerunning a stage.
