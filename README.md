@@ -41,7 +41,7 @@ Release 1.3 against release 1.1's own targets, which are not the specification's
 | SLVT share | at most 32% of cells | 6.18% | R30 |
 | scan | eight chains within one flop | 1,111 or 1,112 flops, shift simulation passes (1,368 cycles) | R30 |
 | shift, every port | 10 ns period, 3.0 ns outside | setup +3,635 ps, hold as above; `scan_en` included | R30 |
-| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (`--record`) | R30 |
+| sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS with `--record` (28 passed) and with the release bars (29 passed) | R30 |
 
 Closed: specification, reference model and review tables; RTL and bench (the locked testbench with the two margin runs patched in, 12 runs, coverage and mutants, and the locked testbench's ten runs unchanged on the same RTL); the reset-overlap test (`make check-reset-overlap`: 38 of 38 runs pass, and 18 of 38 fail on the RTL before the mend) and the four-state start-up with both pins at their minimum; every stage from synthesis to GDS; the project's own checks on the final database (cell list, floorplan and chain rules, skew, Vt share, scan shift, four-state start-up, reset proof, reset overlap, `scan_en` timing), all passing in R30.
 
